@@ -1,0 +1,120 @@
+=============
+Design review
+=============
+
+Each row is a fault of the architecture plan, shown with a case that fails, and the fix that the plan
+took. Rows 11 and 12 record later changes to the architecture, each with the case that the earlier plan
+failed. Bench runs are named by their ``+test=`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 31 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A VC-4-16c in a two-slot ODUflex with Cm = 14606. The accumulator counted bytes with
+       ``divmod(16 * Cm, P)``, so it stepped 7.67 bytes per request (the store overflows in about 14 us)
+       or 30.7 bytes (more than a request holds), and it split the two bytes of one GMP word between data
+       and stuff.
+     - high
+     - GMP counts in M-byte words. P = 15232 for both slot counts, a request covers ``n = 16/M`` words,
+       ``(q, r) = divmod(n * Cm, P)``, the byte step is ``M * k`` and each flag covers M bytes.
+     - bench run ``vc16c``, checked word by word against the model
+   * - 2
+     - ``sdh_rst_n`` alone with 256 words stored (write pointer 1000, read pointer 744). The write pointer
+       returns to 0, the core computes a fill of 280 words and reads stale words. A Gray pointer whose
+       asynchronous clear is sampled half done decodes ten words ahead of the data.
+     - high
+     - The sdh reset state crosses into core_clk. Read control ignores the write pointers while it is set
+       and for two cycles after, holds every tributary empty, then restarts each read pointer from its
+       write pointer. Fill is checked against both limits.
+     - bench runs ``reset_sdh`` (reset in mid-traffic, request in the first cycle after it ends) and
+       ``underflow_overflow``
+   * - 3
+     - ``core_rst_n`` released just before a request. The internal reset is still held, so the request
+       is lost or taken by state in reset, and the multiplexer cannot tell.
+     - high
+     - Registered output ``odtu_ready``, low from the core reset until the read side is set up. Requests
+       count only while it is high.
+     - bench run ``reset_core``, with a request in the first cycle ``odtu_ready`` is high
+   * - 4
+     - ``presetn`` asserted 16 ns into a map change of stream 1. The core has already taken the new map,
+       the sdh domain takes the default or a mix, and tributaries 4 to 7 stay corrupt.
+     - high
+     - A map transfer is never cut short by ``presetn`` alone, and both domains end with the same map,
+       old or new.
+     - bench run ``reset_apb`` (``presetn`` during a map transfer, then both domains and the readback
+       checked)
+   * - 5
+     - Scan shift. A 0 that reaches the second stage of a reset synchronizer clears its whole domain,
+       chain included, and the shifted data is lost.
+     - medium
+     - Reset bypass in ``test_mode``. The domain reset comes from the pin, which the shift constraints
+       hold inactive.
+     - scan shift simulation through every chain, and sign-off's crossings check in both modes
+   * - 6
+     - SRAM read at the slow corner. The 5.85 ns derated clock-to-output, the 0.35 ns capture setup and
+       0.22 ns of uncertainty leave 0.93 ns, and 0.6 ns of register skew plus OCV on unshared clock paths
+       take all of it.
+     - medium
+     - Each macro's ``B_CLK`` and its 32 capture flops on one clock branch, with the capture clock 0 to
+       0.3 ns after ``B_CLK`` and never before it.
+     - placed and routed timing reports of the read path at the slow corner, with the clock arrivals
+   * - 7
+     - The one-cycle loop built in series takes 6.78 ns derated against 7.13 ns available, and the
+       allowed 0.6 ns of skew between the request register and the state flops takes the rest.
+     - medium
+     - Parallel form (3:2 compressor for ``wrap``, both ``rp`` sums formed and selected), with the request
+       register and the state flops in one clock leaf group.
+     - placed timing of the loop at the slow corner from the first placement on, and bench run
+       ``back_to_back``
+   * - 8
+     - The request schedule claimed a spare stage but already used all 8 cycles from pin to pin, so
+       using the spare gave 9.
+     - medium
+     - Latency is defined from pin to pin. Row addresses are formed from the state before the update and
+       registered at the channel ends at edge 2. The schedule takes 7 cycles.
+     - bench figure ``max_latency_cycles`` from run ``workload``, and run ``back_to_back``
+   * - 9
+     - The south-west ``egr_out`` stage, 0.6 ns from the east-strip registers, sits about 0.55 ns from the
+       mean core_clk arrival. That is outside sign-off's 0.5 ns port-register window while the 0.6 ns
+       skew target still passes.
+     - medium
+     - Every ODTU and pass-through port register is within 0.3 ns of the mean core_clk arrival at every
+       corner.
+     - the project's skew script, and sign-off's clocks check
+   * - 10
+     - The block takes the whole 3% IR drop from its own pins, while the top level's drop adds to it.
+     - medium, no change
+     - The 3% stands among this block's targets and the block is one level, which makes it the
+       block's share. The integration notes state it and leave the top's share to the top.
+     - sign-off's ir check on the routed block
+   * - 11
+     - Map sent from pclk to the core and to the sdh domain over two separate handshakes. A MAP write
+       enables tributaries 0 to 3 and ``sdh_rst_n`` is then asserted alone. The sdh copy returns to the
+       default (all disabled) while the core keeps the new map and MAP reads it back, so the four
+       tributaries stay in IDLE with nothing to show why. With ``presetn`` 30 ns after a MAP write that
+       sets stream 1 to a VC-4-16c, the core has taken the map (three core cycles, 22 ns) and the sdh
+       domain has not (three sdh cycles, 39 ns), so tributaries 4 to 7 are read as a VC-4-16c while four
+       VC-4-4c are written.
+     - high
+     - The map runs from pclk to the core, and the core forwards it to the sdh domain with its own
+       handshake and again whenever the sdh domain leaves reset. The pclk side holds the data in a
+       register without reset. ``presetn`` can then only stop a transfer before the core takes it, and
+       the sdh domain always ends with the core's map.
+     - bench runs ``map_change``, ``reset_apb`` and ``reset_sdh``
+   * - 12
+     - Justification history carried to the Cm engine by separate Gray-coded event counters. A negative
+       justification of a VC-4-16c is counted at the pointer decision, up to about 0.2 us before its 48
+       H3 bytes reach the synchronized write pointer. A start request in that window counts the 48 bytes
+       in the history but not in the fill, so Cn is 48 bytes (24 words of Cm) too high for one server
+       frame, and the next frame corrects it the other way. The counters also add eight crossings.
+     - medium
+     - The history enters through the fill difference. ``M*Cm_old + (F - F_prev)`` is exactly the bytes
+       written in the last server frame, measured through the one write pointer crossing, so history and
+       fill always agree.
+     - bench runs ``pointer_just`` and ``vc16c``, Cm checked against the model
