@@ -1,0 +1,416 @@
+import sys
+from pathlib import Path
+
+from extract import byte_numbers, extract, locate
+from mapper import (ACT_NEGATIVE, ACT_NONE, ACT_POSITIVE, OVERHEAD_WORDS, POINTER_ROW, ROW_BYTES, Mapper,
+                    Scenario, load_scenario, prbs_byte)
+from pointer import (AIS_WORD, D_BITS, I_BITS, MAX_OFFSET, NDF_ENABLED, NORM, STATE_NAMES, concatenation_word,
+                     interpret, members, pointer_au4, pointer_word, popcount)
+
+CASES = Path(__file__).resolve().parent.parent / "tests" / "cases"
+
+
+def invalid_word(kind, offset):
+    if kind == 0:
+        return pointer_word(offset, ndf=0b0000)
+    if kind == 1:
+        return pointer_word(1000, ndf=NDF_ENABLED)
+    if kind == 2:
+        return pointer_word(offset, ndf=0b1111)
+
+    # out of range, yet too close to the offset to read as a justification
+    for value in range(MAX_OFFSET + 1, 1024):
+        flips = value ^ offset
+        if popcount(flips & I_BITS) < 3 and popcount(flips & D_BITS) < 3:
+            return pointer_word(value)
+    raise ValueError(offset)
+
+
+class Builder:
+    def __init__(self, name, frames, map_value, offsets, seed):
+        self.name = name
+        self.scenario = Scenario(frames, map_value, offsets, seed)
+        self.actions = {}
+        self.overrides = {}
+        self.windows = []
+        self.expected = []
+
+    def justify(self, t, f, act):
+        self.actions[(f, t)] = (act, 0, None)
+
+    def ndf_jump(self, t, f, offset):
+        self.actions[(f, t)] = (ACT_NONE, 1, offset)
+        self.overrides[(f, pointer_au4(self.scenario.map_value, t))] = pointer_word(offset, ndf=NDF_ENABLED)
+
+    def silent_jump(self, t, f, offset):
+        self.actions[(f, t)] = (ACT_NONE, 1, offset)
+
+    def send(self, g, frames, word):
+        for f in frames:
+            self.overrides[(f, g)] = word
+
+    def send_invalid(self, g, frames):
+        for i, f in enumerate(frames):
+            self.overrides[(f, g)] = ("invalid", i % 4)
+
+    def expect(self, f, g, **values):
+        self.expected.append((f, g, values))
+
+    def build(self):
+        scenario = self.scenario
+        offsets = list(scenario.offsets)
+        for f in range(scenario.frames):
+            for t in scenario.tributaries():
+                act, jump, new_offset = self.actions.get((f, t), (ACT_NONE, 0, None))
+                old = offsets[t]
+                word = pointer_word(old)
+                if act == ACT_POSITIVE:
+                    offsets[t] = 0 if old == MAX_OFFSET else old + 1
+                    word = pointer_word(old ^ I_BITS)
+                elif act == ACT_NEGATIVE:
+                    offsets[t] = MAX_OFFSET if old == 0 else old - 1
+                    word = pointer_word(old ^ D_BITS)
+                if jump:
+                    offsets[t] = new_offset
+                    word = pointer_word(new_offset)
+                scenario.trib[f][t] = (act, jump, offsets[t])
+                scenario.pointers[f][pointer_au4(scenario.map_value, t)] = word
+                for g in members(scenario.map_value, t):
+                    scenario.pointers[f][g] = concatenation_word()
+            for t in scenario.tributaries():
+                for g in [pointer_au4(scenario.map_value, t)] + members(scenario.map_value, t):
+                    word = self.overrides.get((f, g), scenario.pointers[f][g])
+                    if isinstance(word, tuple):
+                        word = invalid_word(word[1], offsets[t])
+                    scenario.pointers[f][g] = word
+        return scenario
+
+
+def steady(name="steady", frames=12, seed=0x3C5A0F01):
+    return Builder(name, frames, 0xFF00, [0, 782, 1, 391, 522, 100, 781, 261], seed)
+
+
+def just():
+    builder = Builder("just", 16, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 261], 0x3C5A0F02)
+
+    for f, act in ((6, ACT_POSITIVE), (10, ACT_POSITIVE), (14, ACT_NEGATIVE)):
+        builder.justify(0, f, act)
+    for f, act in ((6, ACT_POSITIVE), (10, ACT_NEGATIVE), (14, ACT_POSITIVE)):
+        builder.justify(1, f, act)
+    builder.justify(2, 6, ACT_NEGATIVE)
+    builder.justify(2, 11, ACT_POSITIVE)
+    builder.justify(6, 6, ACT_NEGATIVE)
+    builder.justify(6, 10, ACT_POSITIVE)
+    builder.justify(6, 14, ACT_POSITIVE)
+    builder.justify(7, 9, ACT_NEGATIVE)
+    builder.justify(7, 13, ACT_NEGATIVE)
+    builder.send(19, [12], pointer_word(260 ^ D_BITS))
+    builder.expect(12, 19, event="inv", state="NORM", cur=260)
+    builder.expect(13, 19, event="dec", cur=259)
+    builder.expect(6, 1, event="inc", cur=0)
+    builder.expect(10, 1, event="dec", cur=782)
+    builder.expect(6, 2, event="dec", cur=782)
+
+    # tributary 3 sends an increment two frames after its last one, which must be ignored
+    builder.justify(3, 6, ACT_POSITIVE)
+    builder.send(3, [8], pointer_word(501 ^ I_BITS))
+    builder.justify(3, 12, ACT_NEGATIVE)
+    builder.expect(8, 3, event="inv", state="NORM", cur=501)
+
+    builder.ndf_jump(4, 7, 600)
+    builder.justify(4, 11, ACT_POSITIVE)
+    builder.expect(7, 16, event="ndf", cur=600)
+
+    # new offset on tributary 5, one old pointer in between restarts the count
+    builder.silent_jump(5, 5, 450)
+    builder.send(17, [7], pointer_word(200))
+    builder.justify(5, 14, ACT_NEGATIVE)
+    builder.windows.append((5, 5, 10))
+    for f, event in ((5, "new"), (6, "new"), (7, "norm"), (8, "new"), (9, "new")):
+        builder.expect(f, 17, event=event, cur=200)
+    builder.expect(10, 17, event="new", cur=450, resync=True)
+    return builder
+
+
+def alarm():
+    builder = Builder("alarm", 26, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+
+    # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
+    for g in (0, 4, 8, 12):
+        builder.send(g, range(4, 10), AIS_WORD)
+    builder.expect(5, 0, state="NORM")
+    builder.expect(6, 0, state="AIS")
+    builder.expect(6, 4, state="AISC")
+    builder.expect(11, 0, state="AIS", event="new")
+    builder.expect(12, 0, state="NORM", resync=True, cur=50)
+    builder.expect(12, 12, state="CONC")
+
+    # tributary 1: AIS on the pointer AU-4 alone, back by NDF to a new offset
+    builder.send(1, range(4, 8), AIS_WORD)
+    builder.ndf_jump(1, 8, 123)
+    builder.expect(6, 1, state="AIS")
+    builder.expect(8, 1, state="NORM", event="ndf", cur=123)
+
+    # tributary 2: LOP, one valid pointer that does not count, then recovery
+    builder.send_invalid(2, range(4, 12))
+    builder.send_invalid(2, [13])
+    builder.expect(10, 2, state="NORM")
+    builder.expect(11, 2, state="LOP")
+    builder.expect(15, 2, state="LOP")
+    builder.expect(16, 2, state="NORM", resync=True, cur=700)
+
+    # tributary 3: NDF with an invalid offset, 7 invalid pointers, 2 AIS frames
+    builder.send(3, [5], pointer_word(900, ndf=NDF_ENABLED))
+    builder.send_invalid(3, range(8, 15))
+    builder.send(3, [18, 19], AIS_WORD)
+    builder.expect(5, 3, event="inv", state="NORM", cur=5)
+    builder.expect(14, 3, state="NORM")
+    for f in range(4, 26):
+        builder.expect(f, 3, state="NORM", cur=5)
+
+    # tributary 4: AISC on one member, no resync on return
+    builder.send(20, range(4, 10), AIS_WORD)
+    builder.expect(6, 20, state="AISC")
+    builder.expect(12, 20, state="CONC")
+
+    # tributary 5: LOPC on one member, an AIS in between does not count
+    builder.send_invalid(25, range(4, 12))
+    builder.send(25, [12], AIS_WORD)
+    builder.send_invalid(25, [13])
+    builder.expect(11, 25, state="LOPC")
+    builder.expect(15, 25, state="LOPC")
+    builder.expect(16, 25, state="CONC")
+
+    # tributary 6: LOPC to AISC on one member, AISC to LOPC on another
+    builder.send_invalid(30, range(4, 12))
+    builder.send(30, range(12, 15), AIS_WORD)
+    builder.send(22, range(4, 7), AIS_WORD)
+    builder.send_invalid(22, range(7, 15))
+    builder.expect(11, 30, state="LOPC")
+    builder.expect(14, 30, state="AISC")
+    builder.expect(6, 22, state="AISC")
+    builder.expect(14, 22, state="LOPC")
+    builder.expect(17, 22, state="CONC")
+    builder.expect(17, 30, state="CONC")
+
+    # tributary 7: LOP to AIS, AIS to LOP, back by NDF
+    builder.send_invalid(19, range(4, 12))
+    builder.send(19, range(12, 15), AIS_WORD)
+    builder.send_invalid(19, range(15, 23))
+    builder.ndf_jump(7, 23, 0)
+    builder.expect(11, 19, state="LOP")
+    builder.expect(14, 19, state="AIS")
+    builder.expect(21, 19, state="AIS")
+    builder.expect(22, 19, state="LOP")
+    builder.expect(23, 19, state="NORM", event="ndf", cur=0)
+    return builder
+
+
+def vc16c():
+    builder = Builder("vc16c", 14, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
+    builder.justify(4, 6, ACT_POSITIVE)
+    builder.justify(4, 10, ACT_NEGATIVE)
+    builder.justify(0, 7, ACT_NEGATIVE)
+    builder.expect(6, 16, event="inc", cur=701)
+    builder.expect(10, 16, event="dec", cur=700)
+    builder.expect(7, 0, event="dec", cur=4)
+    for f in range(2, 14):
+        builder.expect(f, 31, state="CONC")
+    return builder
+
+
+def reset():
+    return steady("reset", 16, 0x3C5A0F05)
+
+
+SCENARIOS = [steady, just, alarm, vc16c, reset]
+
+
+class Run:
+    def __init__(self, frame, t, kind, first):
+        self.frame = frame
+        self.t = t
+        self.kind = kind
+        self.first = first
+        self.mask = 0
+        self.count = 0
+
+    def extend(self, kind, key, masked):
+        if kind != self.kind:
+            return False
+        if key != (self.first + self.count if kind == 0 else self.first):
+            return False
+        phase = self.count % 16
+        if self.count >= 16 and ((self.mask >> phase) & 1) != masked:
+            return False
+        if masked:
+            self.mask |= 1 << phase
+        self.count += 1
+        return True
+
+    def code(self):
+        return ((self.frame << 80) | (self.t << 76) | (self.kind << 72) | (self.mask << 56)
+                | (self.count << 32) | self.first)
+
+
+def ais_byte(scenario, f, s, index):
+    row, column = divmod(index, ROW_BYTES)
+    if row != POINTER_ROW and column < 4 * OVERHEAD_WORDS:
+        return False
+    return scenario.pointers[f][16 * s + column % 16] == AIS_WORD
+
+
+def check_pointers(builder, scenario, results):
+    errors = []
+
+    # intended pointer events
+    for f, g, values in builder.expected:
+        result = results[f]
+        seen = {"event": result.events[g], "state": STATE_NAMES[result.states[g]], "cur": result.curs[g],
+                "resync": result.resync[g]}
+        for key, value in values.items():
+            if seen[key] != value:
+                errors.append("frame %d AU-4 %d: %s is %s, expected %s" % (f, g, key, seen[key], value))
+
+    # interpreted offset against the mapper's own
+    for t in scenario.tributaries():
+        g = pointer_au4(scenario.map_value, t)
+        windows = [(first, last) for window_t, first, last in builder.windows if window_t == t]
+        for f, result in enumerate(results):
+            if any(first <= f < last for first, last in windows):
+                continue
+            if result.states[g] == NORM and result.curs[g] != scenario.trib[f][t][2]:
+                errors.append("frame %d tributary %d: cur %d, mapper offset %d"
+                              % (f, t, result.curs[g], scenario.trib[f][t][2]))
+
+    # every justification the mapper makes is accepted, and no other
+    for t in scenario.tributaries():
+        g = pointer_au4(scenario.map_value, t)
+        for f, result in enumerate(results):
+            act = scenario.trib[f][t][0]
+            wanted = {ACT_NONE: 0, ACT_POSITIVE: 1, ACT_NEGATIVE: -1}[act]
+            if result.justification[g] != wanted:
+                errors.append("frame %d tributary %d: justification %d, mapper act %d"
+                              % (f, t, result.justification[g], act))
+
+    return errors
+
+
+def check_store(builder, scenario, mapper, sources, results, extractors):
+    errors = []
+    runs = []
+    statistics = []
+    for t, extractor in extractors.items():
+        tributary = mapper.tributaries[t]
+        numbers = byte_numbers(extractor, sources)
+        restarts = dict(extractor.restarts)
+        exempt = set()
+        for window_t, first, last in builder.windows:
+            if window_t != t:
+                continue
+            start = next(i for i, location in enumerate(extractor.locations) if locate(location)[0] >= first)
+            end = next(i for i, frame in extractor.restarts if frame == last)
+            exempt.update(range(start, end))
+
+        previous = None
+        masked_bytes = 0
+        tributary_runs = []
+        for i, location in enumerate(extractor.locations):
+            f, s, index = locate(location)
+            value = extractor.values[i]
+            b = numbers[i]
+            masked = ais_byte(scenario, f, s, index)
+            masked_bytes += masked
+            kind, key = (0, b) if b >= 0 else (1, value)
+            if i in restarts or not tributary_runs or not tributary_runs[-1].extend(kind, key, masked and b >= 0):
+                tributary_runs.append(Run(f, t, kind, key))
+                tributary_runs[-1].extend(kind, key, masked and b >= 0)
+
+            if i in exempt:
+                previous = None
+                continue
+            if b < 0:
+                errors.append("tributary %d byte %d: frame %d byte %d is not payload" % (t, i, f, index))
+                previous = None
+                continue
+            expected = 0xFF if masked else prbs_byte(scenario.seed, t, b)
+            if value != expected:
+                errors.append("tributary %d byte %d (b %d): %02x, expected %02x" % (t, i, b, value, expected))
+            if i in restarts:
+                if not results[restarts[i]].skip[t]:
+                    errors.append("tributary %d: restart in frame %d not flagged" % (t, restarts[i]))
+                if b not in tributary.row_starts:
+                    errors.append("tributary %d: restart at b %d is not a row start" % (t, b))
+            elif previous is None or b != previous + 1:
+                errors.append("tributary %d byte %d: b %d follows %s" % (t, i, b, previous))
+            previous = b
+
+        if results[-1].in_service[t] and not results[-1].skip[t] and not extractor.writing:
+            errors.append("tributary %d: in service at the end, but not writing" % t)
+        if extractor.writing and previous is not None and previous != tributary.b - 1:
+            errors.append("tributary %d: last stored b %d, last placed %d" % (t, previous, tributary.b - 1))
+        if extractor.dropped:
+            errors.append("tributary %d: %d bytes of partial words dropped" % (t, extractor.dropped))
+        runs.extend(tributary_runs)
+        statistics.append((t, len(extractor.locations), len(extractor.restarts), masked_bytes, len(exempt)))
+    return errors, runs, statistics
+
+
+def check(builder, scenario, mapper, sources, results, extractors):
+    errors, runs, statistics = check_store(builder, scenario, mapper, sources, results, extractors)
+    return check_pointers(builder, scenario, results) + errors, runs, statistics
+
+
+def write_hex(path, values, digits):
+    path.write_text("".join("%0*x\n" % (digits, value) for value in values))
+
+
+def write_scenario(directory, name, scenario):
+    prefix = directory / name
+    write_hex(prefix.with_suffix(".cfg.hex"),
+              [scenario.frames, scenario.map_value] + scenario.offsets + [scenario.seed], 8)
+    write_hex(prefix.with_suffix(".trib.hex"),
+              [(act << 14) | (jump << 13) | offset for line in scenario.trib for act, jump, offset in line], 4)
+    write_hex(prefix.with_suffix(".ptr.hex"), [word for line in scenario.pointers for word in line], 4)
+
+
+def write_results(directory, name, results, runs):
+    prefix = directory / name
+    write_hex(prefix.with_suffix(".exp.hex"), [result.code(g) for result in results for g in range(32)], 4)
+    write_hex(prefix.with_suffix(".svc.hex"),
+              [result.in_service[t] | (result.skip[t] << 1) for result in results for t in range(8)], 1)
+    write_hex(prefix.with_suffix(".run.hex"), [len(runs)] + [run.code() for run in runs], 22)
+
+
+def main():
+    directory = Path(sys.argv[1]) if len(sys.argv) > 1 else CASES
+    directory.mkdir(parents=True, exist_ok=True)
+    failed = 0
+    for make in SCENARIOS:
+        builder = make()
+        write_scenario(directory, builder.name, builder.build())
+
+        # the model runs on the files as written, as the testbench reads them
+        scenario = load_scenario(str(directory / builder.name))
+        mapper = Mapper(scenario)
+        words, sources = mapper.run()
+        results = interpret(scenario.map_value, scenario.pointers)
+        extractors = extract(scenario.map_value, scenario.tributaries(), words, results)
+        errors, runs, statistics = check(builder, scenario, mapper, sources, results, extractors)
+        write_results(directory, builder.name, results, runs)
+
+        print("%-7s F=%-2d map=%04x runs=%d errors=%d"
+              % (builder.name, scenario.frames, scenario.map_value, len(runs), len(errors)))
+        for t, stored, restarts, masked, exempt in statistics:
+            print("  tributary %d: %7d bytes stored, %d restarts, %d AIS bytes, %d bytes off alignment"
+                  % (t, stored, restarts, masked, exempt))
+        for error in errors[:20]:
+            print("  " + error)
+        failed += bool(errors)
+
+    print("cross-check %s" % ("FAILED in %d scenarios" % failed if failed else "passed"))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,167 @@
+P = 15232
+THRESHOLD = 1024
+NOMINAL = {1: 7303, 2: 29212}
+FILL_LOW = 32
+FILL_HIGH = 1984
+
+IDLE, ARMED, ACTIVE, FAULT = "IDLE", "ARMED", "ACTIVE", "FAULT"
+
+
+def words_per_request(ts):
+    return 16 // ts
+
+
+def requests_per_frame(ts):
+    return 952 * ts
+
+
+def is_data(j, cm):
+    return (j * cm) % P < cm
+
+
+def direct_flags(k, cm, ts):
+    n = words_per_request(ts)
+    return [is_data(k * n + i + 1, cm) for i in range(n)]
+
+
+class Accumulator:
+    def __init__(self, cm, ts):
+        self.n = words_per_request(ts)
+        self.ts = ts
+        self.cm = cm
+        self.q, self.r = divmod(self.n * cm, P)
+        self.acc = 0
+
+    def step(self):
+        flags = [(self.acc + (i + 1) * self.cm) % P < self.cm for i in range(self.n)]
+        total = self.acc + self.r
+        wrap = total >= P
+        self.acc = total - P if wrap else total
+        count = self.q + wrap
+        return flags, count
+
+
+def byte_flags(flags, ts):
+    return [flag for flag in flags for _ in range(ts)]
+
+
+def server_frame(cm, ts, requests=None):
+    accumulator = Accumulator(cm, ts)
+    words = 0
+    for _ in range(requests if requests is not None else requests_per_frame(ts)):
+        flags, count = accumulator.step()
+        words += count
+    return words
+
+
+def response(flags, ts, stream):
+    data = []
+    for flag in byte_flags(flags, ts):
+        data.append(next(stream) if flag else 0)
+    return data
+
+
+def fill_fault(fill):
+    if fill < FILL_LOW:
+        return "underflow"
+    if fill > FILL_HIGH:
+        return "overflow"
+    return None
+
+
+def crc(bits, width, polynomial):
+    register = 0
+    top = 1 << (width - 1)
+    mask = (1 << width) - 1
+    for bit in bits:
+        feedback = bool(register & top) ^ bit
+        register = (register << 1) & mask
+        if feedback:
+            register ^= polynomial
+    return register
+
+
+def bits_of(value, count):
+    return [(value >> (count - 1 - i)) & 1 for i in range(count)]
+
+
+def crc8(first, second):
+    return crc(bits_of((first << 8) | second, 16), 8, 0x0D)
+
+
+def crc5(value):
+    return crc(bits_of(value, 10), 5, 0x03)
+
+
+def increment_bits(cm, previous):
+    if cm == previous:
+        return 0b00
+    if cm == previous + 1:
+        return 0b10
+    if cm == previous - 1:
+        return 0b01
+    return 0b11
+
+
+def jc_bytes(cm, cnd, previous):
+    jc1 = (cm >> 6) & 0xFF
+    jc2 = ((cm & 0x3F) << 2) | increment_bits(cm, previous)
+    jc3 = crc8(jc1, jc2)
+    jc4 = (cnd >> 5) & 0x1F
+    jc5 = cnd & 0x1F
+    jc6 = crc5(cnd & 0x3FF)
+    return [jc1, jc2, jc3, jc4, jc5, jc6]
+
+
+def jc_word(cm, cnd, previous):
+    word = 0
+    for byte in jc_bytes(cm, cnd, previous):
+        word = (word << 8) | byte
+    return word
+
+
+def split_cn(cn, ts):
+    cm = cn // ts
+    return cm, cn - ts * cm
+
+
+class CmEngine:
+    def __init__(self, ts):
+        self.ts = ts
+        self.restart()
+        self.announced = 0
+
+    def restart(self):
+        self.state = IDLE
+        self.active = 0
+        self.fill_previous = 0
+
+    def fault(self):
+        if self.state == ACTIVE:
+            self.state = FAULT
+
+    def start(self, fill, written):
+        ts = self.ts
+        previous_active = self.active
+        previous_announced = self.announced
+        self.active = self.announced
+        cn = 0
+
+        if self.state == IDLE:
+            if written >= THRESHOLD:
+                cn = NOMINAL[ts]
+                self.state = ARMED
+        elif self.state == ARMED:
+            self.state = ACTIVE
+            fill = THRESHOLD
+            cn = NOMINAL[ts]
+        elif self.state == ACTIVE:
+            cn = ts * previous_active + (fill - self.fill_previous) + ((fill - THRESHOLD) >> 3)
+            cn = max(0, min(cn, ts * P))
+        elif self.active == 0:
+            self.state = IDLE
+
+        self.fill_previous = fill
+        cm, cnd = split_cn(cn, ts)
+        self.announced = cm
+        return jc_word(cm, cnd, previous_announced)
