@@ -216,7 +216,9 @@ For each accepted start request of an enabled tributary in cycle c, ``odtu_jc_va
 cycle in one of the cycles c+1 to c+64, with ``odtu_jc_trib`` naming the tributary and ``odtu_jc_data``
 holding ``{JC1, JC2, JC3, JC4, JC5, JC6}`` (JC1 in bits 47:40). The word announces the Cm of the server
 frame that the tributary's next start begins. Its encoding is given in the specification (Doorway-PIM
-specification, section JC format). A start of a disabled or unused tributary gets no JC word.
+specification, section JC format). The first Cm above 0 that a tributary announces after a restart is
+the nominal one, 7303 for ts = 1 and 14606 (Cn = 29212 bytes) for ts = 2. A start of a disabled or
+unused tributary gets no JC word.
 
 The multiplexer must issue 952 x ts requests per server frame for each tributary (ts = 1 for a VC-4-4c,
 2 for a VC-4-16c) and must space the start requests of one tributary at least 128 cycles apart. The Cm
@@ -299,9 +301,11 @@ its previous start. Requests beyond the 952 x ts of a server frame continue the 
 
 Data positions carry the next bytes of the tributary's byte stream in order, and stuff positions carry
 0x00. The byte stream is the C-4-Xc payload of the tributary as it arrives, and it skips only where the
-tributary resynchronized or returned to service. While a tributary is not ACTIVE all positions carry
-0x00, and so do all positions from a request that finds an underflow or overflow until the tributary
-leaves FAULT.
+tributary resynchronized or returned to service. It also carries the all-ones bytes of an AU-4 in the
+frames before its AIS is accepted, and the POH and fixed stuff of a VC whose offset moved without NDF
+until the new offset is accepted (Doorway-PIM specification, section Payload extraction). While a
+tributary is not ACTIVE all positions carry 0x00, and so do all positions from a request that finds an
+underflow or overflow until the tributary leaves FAULT.
 
 As an example, take ts = 1 and Cm = 7303. Request 0 has data in positions 2, 4, 6, 8, 10, 12 and 14, which
 carry the first seven bytes in order. Request 1 has data in positions 0, 2, 4, 6, 9, 11, 13 and 15, which

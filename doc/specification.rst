@@ -246,9 +246,15 @@ that applies.
 4. ``inv`` in every other case.
 
 An ``inc`` or ``dec`` that arrives while ``since`` is below 3 counts as ``inv``. ``since`` counts the
-received pointers since the last pointer change and saturates at 3. Each pointer is classified with the
-value before its own update. The update sets ``since`` to 0 after an accepted change (``inc``, ``dec``,
-``ndf``, or a third ``new``) and otherwise increments it up to 3.
+received pointers since the last pointer change and saturates at 3. Every received pointer advances it,
+invalid and AIS pointers included, and each pointer is classified with the value before its own update.
+A pointer change (an accepted ``inc`` or ``dec``, an ``ndf``, or a third ``new``, which covers every
+entry into NORM) sets ``since`` to 0. The first justification after acquisition can therefore be
+accepted in the fourth frame after it.
+
+The justification rules come before the range check. A pointer with normal NDF and a value above 782 can
+therefore be read as ``inc`` or ``dec`` by majority vote, and 0x3FF against ``cur`` = 700, for example,
+reads as a decrement. The upstream framer and the testbench must allow for this reading.
 
 For a concatenation context the events are ``ais`` (as above), ``conc`` when NDF is enabled and
 ``v = 0x3FF`` (SS ignored), and ``inv`` otherwise.
@@ -258,9 +264,11 @@ States and transitions
 
 A context holds its state, ``cur`` and ``cand`` (10 bits each), ``new_cnt`` (0 to 3), ``inv_cnt`` (0 to
 8), ``ais_cnt`` and ``conc_cnt`` (0 to 3) and ``since`` (0 to 3). Every counter counts consecutive events
-of its own kind and is cleared by any other event. ``new_cnt`` counts consecutive ``new`` pointers with
-one value. A ``new`` pointer whose value differs from ``cand`` sets ``cand = v`` and restarts the count
-at 1. All counters clear on a change of state and on an accepted pointer change.
+of its own kind and is cleared by any other event, so that in AIS, for example, a ``new`` pointer clears
+``inv_cnt``. LOP and LOPC do not count ``inv``, and AIS and AISC do not count ``ais``. ``new_cnt`` counts
+consecutive ``new`` pointers with one value. A ``new`` pointer whose value differs from ``cand`` sets
+``cand = v`` and restarts the count at 1. All counters clear on a change of state and on an accepted
+pointer change.
 
 .. list-table:: Pointer context (NORM, AIS, LOP)
    :header-rows: 1
@@ -363,17 +371,18 @@ concatenation members are in CONC.
 Lane schedule
 -------------
 
-The decision for an AU-4 must be complete before its first H3 byte arrives, because a negative
-justification carries data in H3. ``PTR_LANES`` lanes share the 32 contexts. A lane has two stages. It
-reads and classifies in the first and writes the context back at the end of the second.
+The pointer results of frame f apply from row 3, word 24 of frame f, just before the first H3 byte,
+because a negative justification carries data in H3. Rows 0 to 2 of frame f are still extracted with the
+results of frame f-1. ``PTR_LANES`` lanes share the 32 contexts. A lane has two stages. It reads and
+classifies in the first and writes the context back at the end of the second.
 
 Cycles are counted by the word of row 3 that is on the pins, and the SDH inputs are registered at the
 pins. H2 of AU-4 a is in word ``12 + a div 4``, which makes eight pointers (four lanes of two streams)
-complete in the input register in each of cycles 13 to 16. The first H3 byte of AU-4 a is in word
-``24 + a div 4`` and reaches the extractor in cycle ``25 + a div 4``. The lanes take the completed
-pointers in turn, stream 0 before stream 1 and lane 0 first. Pointer p (0 to 31 in that order) enters a
-lane in cycle ``13 + floor(p / PTR_LANES)``, and its decision is in the context two cycles later. The
-margin is therefore ``10 + floor(p/8) - floor(p/PTR_LANES)`` cycles, smallest for p = 31.
+complete in the input register in each of cycles 13 to 16. The extractors take the results of all 32
+contexts together in cycle 24, so that they hold them when word 24 reaches them in cycle 25. The lanes
+take the completed pointers in turn, stream 0 before stream 1 and lane 0 first. Pointer p (0 to 31 in
+that order) enters a lane in cycle ``13 + floor(p / PTR_LANES)``, and its decision is in the context two
+cycles later. The margin is therefore ``9 - floor(p/PTR_LANES)`` cycles, smallest for p = 31.
 
 .. list-table:: Margin to the H3 deadline
    :header-rows: 1
@@ -387,15 +396,15 @@ margin is therefore ``10 + floor(p/8) - floor(p/PTR_LANES)`` cycles, smallest fo
    * - 8
      - cycle 16
      - cycle 18
-     - cycle 28
-     - 10
-     - 129
+     - cycle 24
+     - 6
+     - 77
    * - 4
      - cycle 20
      - cycle 22
-     - cycle 28
-     - 6
-     - 77
+     - cycle 24
+     - 2
+     - 26
 
 All lane counts from 4 to 8 meet the deadline. The lanes finish all 32 contexts by cycle 22 at the
 latest, long before the next frame.
@@ -413,6 +422,11 @@ positions. A VC-4-4c has one byte per word in lane j, and a VC-4-16c four bytes 
   and all lanes of words 24 to 35, in time order, for a VC-4-16c.
 * In a frame with a positive justification (``inc``), positions 0 to 3X-1 carry no VC bytes.
 
+A justification at either end of the offset range moves J1 across a frame period. An ``inc`` at
+``cur`` = 782 leaves that frame period without J1, because the next J1 is at position 0 of the following
+period, and ``cur`` reads 0 from that frame on. A ``dec`` at ``cur`` = 0 makes the first H3 byte J1, and
+the same period carries J1 again at position ``3X * 782``.
+
 The extractor counts the VC bytes of each tributary and takes the VC column as the count modulo 261X.
 After a resync (``ndf``, the third ``new``, or entering NORM from AIS or LOP) it drops all bytes until
 position ``3X * cur`` of the same frame period, which is J1 and VC column 0. From then on the count runs
@@ -420,15 +434,23 @@ freely and agrees with later J1 bytes. Column 0 (POH) and columns 1 to X-1 (fixe
 Columns X to 261X-1 form the C-4-Xc payload, 260X bytes per VC row, and these bytes in order are the
 tributary's byte stream.
 
-Bytes are written only while the tributary is in service. Writing starts at VC column X of a row, which
-is the row that begins with J1 after a resync. While the pointer context stays in NORM the count keeps
-running even when a concatenation member leaves CONC. A return to service then needs no resync, and
-writing starts again at the next VC column X. A partly filled word is dropped when the tributary leaves
-service to avoid a stored word that mixes old and new bytes.
+Bytes are written only while the tributary is in service. After a resync, writing starts at VC column X
+of the row that holds J1. While the pointer context stays in NORM the count keeps running even when a
+concatenation member leaves CONC. A return to service then needs no resync, and writing restarts at VC
+column X of the next payload row, not at the next J1. Apart from a map change, service changes only where
+the pointer results take effect. The column count of every tributary is a multiple of four there, so a
+change of service never leaves a partly filled word.
 
 Payload bytes are packed four to a 32-bit word, first byte in bits 31:24. A VC row carries 260X payload
 bytes, a multiple of four, and each row's payload therefore starts a new word. A VC-4-16c completes one word per
 cycle, and a VC-4-4c one byte per cycle.
+
+Pointer interpretation to ITU-T G.707 acts on AIS and on a new offset only after three frames, and
+the byte stream shows both delays. An AU-4 in AIS (H1H2 = 0xFFFF) carries all-ones in every byte of that
+frame. Until the third AIS pointer moves its context to AIS or AISC, the tributary stays in service, and
+these bytes are extracted and written like payload, so the downstream sees them. A tributary whose
+offset moves without NDF keeps its old column count until the third ``new`` is accepted, and in the
+meantime its POH and fixed stuff are stored as payload.
 
 Each tributary has two 16-bit wrapping counters of accepted ``inc`` and ``dec`` events on its pointer
 context, whether or not it is enabled. They are cleared by the sdh reset only.
@@ -699,7 +721,8 @@ accepted start of an enabled tributary. It takes at most eight cycles per tribut
 * ``JC6 = {000, CRC-5 over D[9:0]}`` with generator ``x^5 + x + 1``, initial value 0, most significant bit
   first.
 
-After reset the previously announced Cm is 0.
+After a core reset the previously announced Cm is 0. A restart keeps it, so II and DI always compare
+with the last Cm actually sent.
 
 .. list-table:: JC examples
    :header-rows: 1
