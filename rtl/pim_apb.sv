@@ -1,0 +1,333 @@
+module pim_apb (
+  input  logic         pclk,
+  input  logic         prst_n,
+  input  logic         core_rst_n,
+  input  logic         sdh_rst_n,
+  input  logic         test_enable,
+
+  input  logic [11:0]  paddr,
+  input  logic         psel,
+  input  logic         penable,
+  input  logic         pwrite,
+  input  logic [31:0]  pwdata,
+  input  logic [3:0]   pstrb,
+  output logic [31:0]  prdata,
+  output logic         pready,
+  output logic         pslverr,
+
+  output logic         map_req,
+  input  logic         map_ack,
+  output logic [9:0]   map_data,
+
+  output logic         snap_req,
+  input  logic         snap_ack,
+  input  logic [255:0] snap_data,
+
+  input  logic [31:0]  sdh_lop,
+  input  logic [31:0]  sdh_ais,
+  input  logic [15:0]  trib_state_gray,
+  input  logic [7:0]   underflow_toggle,
+  input  logic [7:0]   overflow_toggle
+);
+
+  localparam logic [31:0] IdValue = 32'h5049_4D01;
+
+  localparam logic [9:0] IdWord = 10'h000;
+  localparam logic [9:0] StatusWord = 10'h001;
+  localparam logic [9:0] MapWord = 10'h002;
+  localparam logic [9:0] SnapWord = 10'h003;
+  localparam logic [9:0] LopWord = 10'h004;
+  localparam logic [9:0] AisWord = 10'h005;
+  localparam logic [9:0] LopStickyWord = 10'h006;
+  localparam logic [9:0] AisStickyWord = 10'h007;
+  localparam logic [9:0] TribStateWord = 10'h008;
+  localparam logic [9:0] TribFaultWord = 10'h009;
+
+  logic         core_released;
+  logic         sdh_released;
+  logic         core_in_reset;
+  logic         sdh_in_reset;
+  logic         map_ack_sync;
+  logic         snap_ack_sync;
+  logic [31:0]  lop;
+  logic [31:0]  ais;
+  logic [15:0]  state_gray;
+  logic [15:0]  core_fault_toggle;
+  logic [15:0]  fault_toggle;
+
+  logic [9:0]   word;
+  logic         capture;
+  logic         write_done;
+  logic [31:0]  write_mask;
+  logic [31:0]  clear_mask;
+  logic [31:0]  read_value;
+  logic         mapped;
+  logic         map_busy;
+  logic         snap_busy;
+  logic         map_refused;
+  logic         snap_refused;
+  logic         error;
+
+  logic [9:0]   map_value;
+  logic [9:0]   map_written;
+  logic         map_write;
+  logic         snap_write;
+  logic         snap_capture;
+  logic         snap_clk;
+  logic [255:0] snapshot;
+
+  logic [31:0]  lop_sticky;
+  logic [31:0]  ais_sticky;
+  logic [15:0]  state_sample;
+  logic [15:0]  state_stable;
+  logic [15:0]  trib_state;
+  logic [15:0]  fault_seen;
+  logic [15:0]  fault_event;
+  logic [15:0]  fault_sticky;
+  logic [2:0]   fault_watch;
+
+  // reset status of the other domains
+  pim_sync u_core_reset_sync (
+    .clk(pclk),
+    .rst_n(core_rst_n),
+    .d(1'b1),
+    .q(core_released)
+  );
+
+  pim_sync u_sdh_reset_sync (
+    .clk(pclk),
+    .rst_n(sdh_rst_n),
+    .d(1'b1),
+    .q(sdh_released)
+  );
+
+  assign core_in_reset = !core_released;
+  assign sdh_in_reset = !sdh_released;
+
+  // handshake acknowledges
+  pim_sync u_map_ack_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(map_ack),
+    .q(map_ack_sync)
+  );
+
+  pim_sync u_snap_ack_sync (
+    .clk(pclk),
+    .rst_n(prst_n),
+    .d(snap_ack),
+    .q(snap_ack_sync)
+  );
+
+  // alarm levels
+  for (genvar g = 0; g < 32; g++) begin : g_alarm
+    pim_sync u_lop_sync (
+      .clk(pclk),
+      .rst_n(prst_n),
+      .d(sdh_lop[g]),
+      .q(lop[g])
+    );
+
+    pim_sync u_ais_sync (
+      .clk(pclk),
+      .rst_n(prst_n),
+      .d(sdh_ais[g]),
+      .q(ais[g])
+    );
+  end
+
+  // tributary state and fault toggles
+  assign core_fault_toggle = {overflow_toggle, underflow_toggle};
+
+  for (genvar i = 0; i < 16; i++) begin : g_core_status
+    pim_sync u_state_sync (
+      .clk(pclk),
+      .rst_n(prst_n),
+      .d(trib_state_gray[i]),
+      .q(state_gray[i])
+    );
+
+    pim_sync u_fault_sync (
+      .clk(pclk),
+      .rst_n(prst_n),
+      .d(core_fault_toggle[i]),
+      .q(fault_toggle[i])
+    );
+  end
+
+  // access decode
+  assign word = paddr[11:2];
+  assign capture = psel && !(penable && pready);
+  assign write_done = psel && penable && pready && pwrite && !pslverr;
+  assign write_mask = {{8{pstrb[3]}}, {8{pstrb[2]}}, {8{pstrb[1]}}, {8{pstrb[0]}}};
+  assign clear_mask = pwdata & write_mask;
+
+  assign map_busy = map_req || map_ack_sync;
+  assign snap_busy = snap_req || snap_ack_sync;
+
+  always_comb begin
+    read_value = '0;
+    mapped = paddr[1:0] == 2'b00;
+    case (word)
+      IdWord: read_value = IdValue;
+      StatusWord: read_value = {28'b0, snap_busy, sdh_in_reset, core_in_reset, map_busy};
+      MapWord: read_value = {16'b0, map_value[9:2], 6'b0, map_value[1:0]};
+      SnapWord: read_value = '0;
+      LopWord: read_value = lop;
+      AisWord: read_value = ais;
+      LopStickyWord: read_value = lop_sticky;
+      AisStickyWord: read_value = ais_sticky;
+      TribStateWord: read_value = {16'b0, trib_state};
+      TribFaultWord: read_value = {16'b0, fault_sticky};
+      default: begin
+        if (word[9:3] == 7'd2) begin
+          read_value = snapshot[{word[2:0], 5'b0} +: 32];
+        end else begin
+          mapped = 1'b0;
+        end
+      end
+    endcase
+  end
+
+  // refused writes
+  assign map_refused = pwrite && word == MapWord && (map_busy || core_in_reset);
+  assign snap_refused = pwrite && word == SnapWord && (snap_busy || sdh_in_reset);
+  assign error = !mapped || map_refused || snap_refused;
+
+  // response registers
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      pready <= 1'b0;
+      prdata <= '0;
+      pslverr <= 1'b0;
+    end else begin
+      pready <= 1'b1;
+      if (capture) begin
+        prdata <= pwrite || !mapped ? '0 : read_value;
+        pslverr <= error;
+      end
+    end
+  end
+
+  // map register and transfer to the core
+  assign map_write = write_done && word == MapWord;
+  assign map_written[9:2] = pstrb[1] ? pwdata[15:8] : map_value[9:2];
+  assign map_written[1:0] = pstrb[0] ? pwdata[1:0] : map_value[1:0];
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      map_value <= '0;
+      map_req <= 1'b0;
+    end else begin
+      if (map_write) begin
+        map_value <= map_written;
+        map_req <= 1'b1;
+      end else if (map_ack_sync) begin
+        map_req <= 1'b0;
+      end
+    end
+  end
+
+  // map_data has no reset, so that presetn cannot change it while the core
+  // may still be sampling it
+  always_ff @(posedge pclk) begin
+    if (map_write) begin
+      map_data <= map_written;
+    end
+  end
+
+  // snapshot request
+  assign snap_write = write_done && word == SnapWord;
+  assign snap_capture = snap_req && snap_ack_sync;
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      snap_req <= 1'b0;
+    end else if (snap_write) begin
+      snap_req <= 1'b1;
+    end else if (snap_ack_sync) begin
+      snap_req <= 1'b0;
+    end
+  end
+
+  // snapshot bank
+  pim_clock_gate u_snap_gate (
+    .clk(pclk),
+    .enable(snap_capture),
+    .test_enable(test_enable),
+    .gated_clk(snap_clk)
+  );
+
+  always_ff @(posedge snap_clk or negedge prst_n) begin
+    if (!prst_n) begin
+      snapshot <= '0;
+    end else begin
+      snapshot <= snap_data;
+    end
+  end
+
+  // alarm sticky bits
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      lop_sticky <= '0;
+      ais_sticky <= '0;
+    end else begin
+      if (write_done && word == LopStickyWord) begin
+        lop_sticky <= (lop_sticky & ~clear_mask) | lop;
+      end else begin
+        lop_sticky <= lop_sticky | lop;
+      end
+      if (write_done && word == AisStickyWord) begin
+        ais_sticky <= (ais_sticky & ~clear_mask) | ais;
+      end else begin
+        ais_sticky <= ais_sticky | ais;
+      end
+    end
+  end
+
+  // tributary state
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      state_sample <= '0;
+    end else begin
+      state_sample <= state_gray;
+    end
+  end
+
+  // both bits of a state can change at once on a restart, so a state is
+  // taken only after two equal samples
+  for (genvar t = 0; t < 8; t++) begin : g_trib_state
+    always_ff @(posedge pclk or negedge prst_n) begin
+      if (!prst_n) begin
+        state_stable[2*t +: 2] <= '0;
+      end else if (state_gray[2*t +: 2] == state_sample[2*t +: 2]) begin
+        state_stable[2*t +: 2] <= state_gray[2*t +: 2];
+      end
+    end
+
+    assign trib_state[2*t+1] = state_stable[2*t+1];
+    assign trib_state[2*t] = state_stable[2*t+1] ^ state_stable[2*t];
+  end
+
+  // fault sticky bits
+  // the toggles return to 0 when the core resets, so edges are ignored until
+  // the synchronizers have settled after a core or pclk reset
+  assign fault_event = (fault_toggle ^ fault_seen) & {16{fault_watch[2]}};
+
+  always_ff @(posedge pclk or negedge prst_n) begin
+    if (!prst_n) begin
+      fault_seen <= '0;
+      fault_watch <= '0;
+      fault_sticky <= '0;
+    end else begin
+      fault_seen <= fault_toggle;
+      fault_watch <= core_in_reset ? 3'b000 : {fault_watch[1:0], 1'b1};
+      if (write_done && word == TribFaultWord) begin
+        fault_sticky <= (fault_sticky & ~clear_mask[15:0]) | fault_event;
+      end else begin
+        fault_sticky <= fault_sticky | fault_event;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,433 @@
+module pim_rdctl (
+  input  logic          core_clk,
+  input  logic          core_rst_n_int,
+  input  logic          core_sdh_in_reset,
+  input  logic          gate_test_enable,
+  input  logic [9:0]    core_map,
+  input  logic          odtu_req_valid,
+  input  logic [2:0]    odtu_req_trib,
+  input  logic          odtu_req_start,
+  output logic          odtu_ready,
+  input  logic [79:0]   wp_gray,
+  output logic [3:0]    store_b_read,
+  output logic [31:0]   store_b_addr,
+  output logic [15:0]   trib_state_gray,
+  output logic [7:0]    underflow_toggle,
+  output logic [7:0]    overflow_toggle,
+  output logic          start_valid,
+  output logic [2:0]    start_trib,
+  output logic [1:0]    start_state,
+  output logic          start_enough,
+  output logic [11:0]   start_fill,
+  output logic [13:0]   start_cm,
+  output logic          start_two_slot,
+  input  logic [111:0]  announce_cm,
+  input  logic [39:0]   announce_q,
+  input  logic [111:0]  announce_r,
+  output logic          pipe_valid,
+  output logic [2:0]    pipe_trib,
+  output logic          pipe_two_slot,
+  output logic          pipe_mute,
+  output logic          pipe_fault,
+  output logic [13:0]   pipe_acc,
+  output logic [13:0]   pipe_cm,
+  output logic [3:0]    pipe_offset,
+  output logic          pipe_odd_row,
+  output logic          pipe_stream
+);
+
+  localparam logic [1:0] Idle = 2'b00;
+  localparam logic [1:0] Armed = 2'b01;
+  localparam logic [1:0] Active = 2'b11;
+  localparam logic [1:0] Fault = 2'b10;
+
+  // minus P in 15 bits. acc + r stays below 2P, so bit 14 of acc + r - P is clear
+  // exactly when the accumulator wraps
+  localparam logic [14:0] MinusPayload = 15'd17536;
+
+  logic            req_valid;
+  logic [2:0]      req_trib;
+  logic            req_start;
+  logic            ready_seen;
+  logic [9:0]      map;
+  logic [7:0]      enabled;
+  logic [7:0]      two_slot;
+  logic [7:0]      map_hit;
+  logic [1:0]      hold_count;
+  logic            hold;
+  logic [79:0]     wp_gray_sync;
+  logic [7:0][9:0] wp;
+  logic [7:0][9:0] wp_decoded;
+  logic [7:0][1:0] state;
+  logic [7:0][9:0] restart_wp;
+  logic [7:0]      enough;
+  logic [7:0][13:0] acc;
+  logic [7:0][11:0] rp;
+  logic [7:0][13:0] active_cm;
+  logic [7:0][4:0] active_q;
+  logic [7:0][13:0] active_r;
+  logic [2:0]      check_index;
+  logic [9:0]      check_gap;
+  logic            fault_pending;
+  logic [2:0]      fault_trib;
+  logic            fault_underflow;
+
+  logic            accepted;
+  logic [1:0]      sel_state;
+  logic            sel_enabled;
+  logic            sel_two_slot;
+  logic [9:0]      sel_wp;
+  logic [11:0]     sel_rp;
+  logic [13:0]     sel_acc;
+  logic [13:0]     sel_cm;
+  logic [4:0]      sel_q;
+  logic [13:0]     sel_r;
+  logic [13:0]     announced_cm;
+  logic [4:0]      announced_q;
+  logic [13:0]     announced_r;
+  logic [1:0]      state_now;
+  logic            start_event;
+  logic            armed_start;
+  logic            active_now;
+  logic            restart_selected;
+  logic [11:0]     fill;
+  logic            underflow;
+  logic            overflow;
+  logic            fault_now;
+  logic [14:0]     csa_sum;
+  logic [13:0]     csa_carry;
+  logic [14:0]     acc_minus;
+  logic [13:0]     acc_plus;
+  logic            wrap;
+  logic [13:0]     acc_next;
+  logic [11:0]     rp_base;
+  logic [4:0]      q_used;
+  logic [5:0]      step_short;
+  logic [5:0]      step_long;
+  logic [11:0]     rp_short;
+  logic [11:0]     rp_long;
+  logic [11:0]     rp_wrap;
+  logic [11:0]     rp_next;
+  logic [6:0]      row;
+  logic [7:0]      even_addr;
+  logic [7:0]      odd_addr;
+  logic            bank_read;
+
+  // request register at the pins
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      req_valid <= 1'b0;
+      req_trib <= 3'd0;
+      req_start <= 1'b0;
+      ready_seen <= 1'b0;
+      odtu_ready <= 1'b0;
+    end else begin
+      req_valid <= odtu_req_valid;
+      req_trib <= odtu_req_trib;
+      req_start <= odtu_req_start;
+      ready_seen <= odtu_ready;
+      odtu_ready <= 1'b1;
+    end
+  end
+
+  assign accepted = req_valid & ready_seen;
+
+  // tributary map
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      map <= 10'd0;
+    end else begin
+      map <= core_map;
+    end
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_map
+    localparam int Stream = t / 4;
+    localparam bit Lead = (t % 4) == 0;
+
+    assign enabled[t] = map[2 + t] & (Lead | ~map[Stream]);
+    assign two_slot[t] = map[Stream] & Lead;
+    assign map_hit[t] = (map[2 + t] ^ core_map[2 + t]) | (map[Stream] ^ core_map[Stream]);
+  end
+
+  // write pointers are ignored while the sdh side is in reset and for three cycles after,
+  // which covers the synchronizer and the decode register behind it
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      hold_count <= 2'd3;
+    end else if (core_sdh_in_reset) begin
+      hold_count <= 2'd3;
+    end else if (hold_count != 2'd0) begin
+      hold_count <= hold_count - 2'd1;
+    end
+  end
+
+  assign hold = core_sdh_in_reset | (hold_count != 2'd0);
+
+  // write pointer crossing
+  for (genvar i = 0; i < 80; i++) begin : g_wp_sync
+    pim_sync u_sync (
+      .clk(core_clk),
+      .rst_n(core_rst_n_int),
+      .d(wp_gray[i]),
+      .q(wp_gray_sync[i])
+    );
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : g_wp_decode
+    for (genvar b = 0; b < 10; b++) begin : g_bit
+      assign wp_decoded[t][b] = ^wp_gray_sync[10 * t + 9 : 10 * t + b];
+    end
+  end
+
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      wp <= '0;
+    end else begin
+      wp <= wp_decoded;
+    end
+  end
+
+  // tributary select
+  assign sel_state = state[req_trib];
+  assign sel_enabled = enabled[req_trib];
+  assign sel_two_slot = two_slot[req_trib];
+  assign sel_wp = wp[req_trib];
+  assign sel_rp = rp[req_trib];
+  assign sel_acc = acc[req_trib];
+  assign sel_cm = active_cm[req_trib];
+  assign sel_q = active_q[req_trib];
+  assign sel_r = active_r[req_trib];
+  assign announced_cm = announce_cm[14 * req_trib +: 14];
+  assign announced_q = announce_q[5 * req_trib +: 5];
+  assign announced_r = announce_r[14 * req_trib +: 14];
+
+  // a fault found one cycle earlier has not reached the state yet
+  assign state_now = (fault_pending && fault_trib == req_trib) ? Fault : sel_state;
+
+  assign start_event = accepted & req_start & sel_enabled;
+  assign armed_start = start_event & (state_now == Armed);
+  assign active_now = (state_now == Active) | armed_start;
+  assign restart_selected = start_event & (state_now == Fault) & (announced_cm == 14'd0);
+
+  // fill check
+  assign fill = {sel_wp, 2'b00} - sel_rp;
+  assign underflow = fill[11:5] == 7'd0;
+  assign overflow = fill > 12'd1984;
+  assign fault_now = accepted & (state_now == Active) & (underflow | overflow);
+
+  // accumulator loop
+  assign csa_sum = {1'b0, sel_acc} ^ {1'b0, sel_r} ^ MinusPayload;
+  assign csa_carry = (sel_acc & sel_r) | (sel_acc & MinusPayload[13:0]) | (sel_r & MinusPayload[13:0]);
+  assign acc_minus = csa_sum + {csa_carry, 1'b0};
+  assign acc_plus = sel_acc + sel_r;
+  assign wrap = ~acc_minus[14];
+  assign acc_next = start_event ? announced_r : (wrap ? acc_minus[13:0] : acc_plus);
+
+  // read pointer, both steps formed beside the loop
+  assign rp_base = armed_start ? {sel_wp - 10'd256, 2'b00} : sel_rp;
+  assign q_used = start_event ? announced_q : sel_q;
+  assign step_short = sel_two_slot ? {q_used, 1'b0} : {1'b0, q_used};
+  assign step_long = step_short + (sel_two_slot ? 6'd2 : 6'd1);
+  assign rp_short = rp_base + {6'd0, step_short};
+  assign rp_long = rp_base + {6'd0, step_long};
+  assign rp_wrap = start_event ? rp_short : rp_long;
+  assign rp_next = wrap ? rp_wrap : rp_short;
+
+  // tributary state bank
+  for (genvar t = 0; t < 8; t++) begin : g_trib
+    logic        bank_clk;
+    logic        selected;
+    logic        restart;
+    logic        check_hit;
+    logic        fault_hit;
+    logic [13:0] acc_reg;
+    logic [11:0] rp_reg;
+    logic [13:0] cm_reg;
+    logic [4:0]  q_reg;
+    logic [13:0] r_reg;
+    logic [1:0]  state_reg;
+    logic [1:0]  state_shown;
+    logic [9:0]  restart_wp_reg;
+    logic        enough_reg;
+    logic        underflow_reg;
+    logic        overflow_reg;
+
+    assign selected = accepted & (req_trib == t);
+    assign restart = hold | map_hit[t] | (restart_selected & (req_trib == t));
+    assign check_hit = (check_index == t) & (check_gap >= 10'd256);
+    assign fault_hit = fault_pending & (fault_trib == t);
+
+    pim_clock_gate u_bank_gate (
+      .clk(core_clk),
+      .enable(selected),
+      .test_enable(gate_test_enable),
+      .gated_clk(bank_clk)
+    );
+
+    always_ff @(posedge bank_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        acc_reg <= 14'd0;
+        rp_reg <= 12'd0;
+        cm_reg <= 14'd0;
+        q_reg <= 5'd0;
+        r_reg <= 14'd0;
+      end else begin
+        acc_reg <= acc_next;
+        rp_reg <= rp_next;
+        if (start_event) begin
+          cm_reg <= announced_cm;
+          q_reg <= announced_q;
+          r_reg <= announced_r;
+        end
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        state_reg <= Idle;
+      end else if (restart) begin
+        state_reg <= Idle;
+      end else if (start_event && req_trib == t) begin
+        case (state_now)
+          Idle: state_reg <= enough_reg ? Armed : Idle;
+          Armed: state_reg <= Active;
+          default: state_reg <= state_now;
+        endcase
+      end else if (fault_hit) begin
+        state_reg <= Fault;
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        restart_wp_reg <= 10'd0;
+        enough_reg <= 1'b0;
+      end else if (restart) begin
+        restart_wp_reg <= wp[t];
+        enough_reg <= 1'b0;
+      end else if (check_hit) begin
+        enough_reg <= 1'b1;
+      end
+    end
+
+    // ACTIVE to IDLE is the one two-bit step, so the copy for the apb passes through FAULT
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        state_shown <= Idle;
+      end else if ((state_shown ^ state_reg) == 2'b11) begin
+        state_shown <= state_shown ^ 2'b01;
+      end else begin
+        state_shown <= state_reg;
+      end
+    end
+
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        underflow_reg <= 1'b0;
+        overflow_reg <= 1'b0;
+      end else if (fault_hit) begin
+        underflow_reg <= underflow_reg ^ fault_underflow;
+        overflow_reg <= overflow_reg ^ ~fault_underflow;
+      end
+    end
+
+    assign acc[t] = acc_reg;
+    assign rp[t] = rp_reg;
+    assign active_cm[t] = cm_reg;
+    assign active_q[t] = q_reg;
+    assign active_r[t] = r_reg;
+    assign state[t] = state_reg;
+    assign restart_wp[t] = restart_wp_reg;
+    assign enough[t] = enough_reg;
+    assign trib_state_gray[2 * t +: 2] = state_shown;
+    assign underflow_toggle[t] = underflow_reg;
+    assign overflow_toggle[t] = overflow_reg;
+  end
+
+  // written-since-restart check, one tributary a cycle
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      check_index <= 3'd0;
+    end else begin
+      check_index <= check_index + 3'd1;
+    end
+  end
+
+  assign check_gap = wp[check_index] - restart_wp[check_index];
+
+  // fault detected at this request
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      fault_pending <= 1'b0;
+      fault_trib <= 3'd0;
+      fault_underflow <= 1'b0;
+    end else begin
+      fault_pending <= fault_now;
+      fault_trib <= req_trib;
+      fault_underflow <= underflow;
+    end
+  end
+
+  assign pipe_fault = fault_pending;
+
+  // row addresses from the state before the update
+  assign row = rp_base[10:4];
+  assign even_addr = {req_trib[1:0], row[6:1] + {5'd0, row[0]}};
+  assign odd_addr = {req_trib[1:0], row[6:1]};
+  assign bank_read = accepted & active_now;
+
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      store_b_read <= 4'd0;
+      store_b_addr <= 32'd0;
+    end else begin
+      store_b_read <= {{2{bank_read & req_trib[2]}}, {2{bank_read & ~req_trib[2]}}};
+      if (bank_read && !req_trib[2]) begin
+        store_b_addr[15:0] <= {odd_addr, even_addr};
+      end
+      if (bank_read && req_trib[2]) begin
+        store_b_addr[31:16] <= {odd_addr, even_addr};
+      end
+    end
+  end
+
+  // request pipeline into the distributor
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      pipe_valid <= 1'b0;
+    end else begin
+      pipe_valid <= accepted;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    pipe_trib <= req_trib;
+    pipe_two_slot <= sel_two_slot;
+    pipe_mute <= ~active_now;
+    pipe_acc <= start_event ? 14'd0 : sel_acc;
+    pipe_cm <= start_event ? announced_cm : sel_cm;
+    pipe_offset <= rp_base[3:0];
+    pipe_odd_row <= rp_base[4];
+    pipe_stream <= req_trib[2];
+  end
+
+  // start event into the cm engine
+  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+    if (!core_rst_n_int) begin
+      start_valid <= 1'b0;
+    end else begin
+      start_valid <= start_event;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    start_trib <= req_trib;
+    start_state <= state_now;
+    start_enough <= enough[req_trib];
+    start_fill <= fill;
+    start_cm <= sel_cm;
+    start_two_slot <= sel_two_slot;
+  end
+
+endmodule
