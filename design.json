@@ -2,6 +2,7 @@
   "top": "pim",
   "files": [
     "rtl/pim_sync.sv",
+    "rtl/pim_sync_level.sv",
     "rtl/pim_rst_sync.sv",
     "rtl/pim_clock_gate.sv",
     "rtl/pim_sram.sv",
@@ -32,11 +33,14 @@
   ],
   "bench": {
     "top": "pim_tb",
-    "files": ["tb/pim_tb.sv"],
+    "files": ["tb/pim_tb_pkg.sv", "tb/pim_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=pointer_just", "+test=pointer_alarm", "+test=vc16c",
+                 "+test=reset_sdh", "+test=reset_core", "+test=reset_apb", "+test=back_to_back",
+                 "+test=underflow_overflow", "+test=registers", "+test=map_change"]
   },
   "spec": "doc/specification.rst",
   "model": "model/gmp.py",

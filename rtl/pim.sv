@@ -1,4 +1,6 @@
-module pim (
+module pim #(
+  parameter int PTR_LANES = 8
+) (
   input  logic         core_clk,
   input  logic         sdh_clk,
   input  logic         pclk,
@@ -50,6 +52,9 @@ module pim (
   logic         core_sdh_released;
   logic         core_sdh_in_reset;
   logic         gate_test_enable;
+  logic         core_gate_force;
+  logic         sdh_gate_force;
+  logic         pclk_gate_force;
 
   logic [15:0]  store_a_write;
   logic [31:0]  store_a_addr;
@@ -110,11 +115,19 @@ module pim (
 
   assign gate_test_enable = test_mode | scan_en;
 
+  // clock gates also open while their domain is in reset, so that every flop
+  // behind a gate sees a clock edge with its reset asserted
+  assign core_gate_force = gate_test_enable | !core_rst_n_int;
+  assign sdh_gate_force = gate_test_enable | !sdh_rst_n_int;
+  assign pclk_gate_force = gate_test_enable | !prst_n_int;
+
   // sdh side
-  pim_sdh u_sdh (
+  pim_sdh #(
+    .PTR_LANES(PTR_LANES)
+  ) u_sdh (
     .sdh_clk(sdh_clk),
     .sdh_rst_n_int(sdh_rst_n_int),
-    .gate_test_enable(gate_test_enable),
+    .gate_test_enable(sdh_gate_force),
     .stm0_data(stm0_data),
     .stm0_frame(stm0_frame),
     .stm0_oh(stm0_oh),
@@ -152,7 +165,7 @@ module pim (
     .core_clk(core_clk),
     .core_rst_n_int(core_rst_n_int),
     .core_sdh_in_reset(core_sdh_in_reset),
-    .gate_test_enable(gate_test_enable),
+    .gate_test_enable(core_gate_force),
     .core_map(core_map),
     .odtu_req_valid(odtu_req_valid),
     .odtu_req_trib(odtu_req_trib),
@@ -179,7 +192,7 @@ module pim (
     .prst_n(prst_n_int),
     .core_rst_n(core_rst_n_int),
     .sdh_rst_n(sdh_rst_n_int),
-    .test_enable(gate_test_enable),
+    .test_enable(pclk_gate_force),
     .paddr(apb_paddr),
     .psel(apb_psel),
     .penable(apb_penable),

@@ -121,16 +121,14 @@ module pim_apb (
 
   // alarm levels
   for (genvar g = 0; g < 32; g++) begin : g_alarm
-    pim_sync u_lop_sync (
+    pim_sync_level u_lop_sync (
       .clk(pclk),
-      .rst_n(prst_n),
       .d(sdh_lop[g]),
       .q(lop[g])
     );
 
-    pim_sync u_ais_sync (
+    pim_sync_level u_ais_sync (
       .clk(pclk),
-      .rst_n(prst_n),
       .d(sdh_ais[g]),
       .q(ais[g])
     );
@@ -140,9 +138,8 @@ module pim_apb (
   assign core_fault_toggle = {overflow_toggle, underflow_toggle};
 
   for (genvar i = 0; i < 16; i++) begin : g_core_status
-    pim_sync u_state_sync (
+    pim_sync_level u_state_sync (
       .clk(pclk),
-      .rst_n(prst_n),
       .d(trib_state_gray[i]),
       .q(state_gray[i])
     );
@@ -167,7 +164,7 @@ module pim_apb (
 
   always_comb begin
     read_value = '0;
-    mapped = paddr[1:0] == 2'b00;
+    mapped = 1'b1;
     case (word)
       IdWord: read_value = IdValue;
       StatusWord: read_value = {28'b0, snap_busy, sdh_in_reset, core_in_reset, map_busy};
@@ -286,21 +283,17 @@ module pim_apb (
   end
 
   // tributary state
-  always_ff @(posedge pclk or negedge prst_n) begin
-    if (!prst_n) begin
-      state_sample <= '0;
-    end else begin
-      state_sample <= state_gray;
-    end
+  // no reset here either, so that TRIB_STATE reads the present state in the
+  // first access after presetn
+  always_ff @(posedge pclk) begin
+    state_sample <= state_gray;
   end
 
   // both bits of a state can change at once on a restart, so a state is
   // taken only after two equal samples
   for (genvar t = 0; t < 8; t++) begin : g_trib_state
-    always_ff @(posedge pclk or negedge prst_n) begin
-      if (!prst_n) begin
-        state_stable[2*t +: 2] <= '0;
-      end else if (state_gray[2*t +: 2] == state_sample[2*t +: 2]) begin
+    always_ff @(posedge pclk) begin
+      if (state_gray[2*t +: 2] == state_sample[2*t +: 2]) begin
         state_stable[2*t +: 2] <= state_gray[2*t +: 2];
       end
     end

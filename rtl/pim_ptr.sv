@@ -331,8 +331,16 @@ module pim_ptr #(
       assign match_count[16*s + a] = held_match;
       assign invalid_count[16*s + a] = held_invalid;
       assign ais_count[16*s + a] = held_ais;
-      assign sdh_lop[16*s + a] = held_state == LOP;
-      assign sdh_ais[16*s + a] = held_state == AIS;
+      // the alarm levels cross into pclk, so they leave from flops
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          sdh_lop[16*s + a] <= 1'b1;
+          sdh_ais[16*s + a] <= 1'b0;
+        end else begin
+          sdh_lop[16*s + a] <= held_state == LOP;
+          sdh_ais[16*s + a] <= held_state == AIS;
+        end
+      end
       assign normal[16*s + a] = held_state == NORM;
 
       // only the first four AU-4s of a stream can lead a tributary, so only they keep an offset

@@ -46,7 +46,8 @@ module pim_rdctl (
   localparam logic [14:0] MinusPayload = 15'd17536;
 
   logic            req_valid;
-  logic [2:0]      req_trib;
+  logic [2:0]      loop_trib;
+  logic [2:0]      select_trib;
   logic            req_start;
   logic            ready_seen;
   logic [9:0]      map;
@@ -58,14 +59,16 @@ module pim_rdctl (
   logic [79:0]     wp_gray_sync;
   logic [7:0][9:0] wp;
   logic [7:0][9:0] wp_decoded;
-  logic [7:0][1:0] state;
   logic [7:0][9:0] restart_wp;
   logic [7:0]      enough;
   logic [7:0][13:0] acc;
-  logic [7:0][11:0] rp;
   logic [7:0][13:0] active_cm;
-  logic [7:0][4:0] active_q;
-  logic [7:0][13:0] active_r;
+  logic [7:0][1:0] state_now;
+  logic [7:0]      active_now;
+  logic [7:0][11:0] rp_base;
+  logic [7:0][11:0] fill;
+  logic [7:0]      underflow;
+  logic [7:0]      fault_found;
   logic [2:0]      check_index;
   logic [9:0]      check_gap;
   logic            fault_pending;
@@ -73,41 +76,8 @@ module pim_rdctl (
   logic            fault_underflow;
 
   logic            accepted;
-  logic [1:0]      sel_state;
-  logic            sel_enabled;
-  logic            sel_two_slot;
-  logic [9:0]      sel_wp;
-  logic [11:0]     sel_rp;
-  logic [13:0]     sel_acc;
-  logic [13:0]     sel_cm;
-  logic [4:0]      sel_q;
-  logic [13:0]     sel_r;
-  logic [13:0]     announced_cm;
-  logic [4:0]      announced_q;
-  logic [13:0]     announced_r;
-  logic [1:0]      state_now;
-  logic            start_event;
-  logic            armed_start;
-  logic            active_now;
-  logic            restart_selected;
-  logic [11:0]     fill;
-  logic            underflow;
-  logic            overflow;
-  logic            fault_now;
-  logic [14:0]     csa_sum;
-  logic [13:0]     csa_carry;
-  logic [14:0]     acc_minus;
-  logic [13:0]     acc_plus;
-  logic            wrap;
-  logic [13:0]     acc_next;
-  logic [11:0]     rp_base;
-  logic [4:0]      q_used;
-  logic [5:0]      step_short;
-  logic [5:0]      step_long;
-  logic [11:0]     rp_short;
-  logic [11:0]     rp_long;
-  logic [11:0]     rp_wrap;
-  logic [11:0]     rp_next;
+  logic            start_selected;
+  logic [11:0]     sel_rp_base;
   logic [6:0]      row;
   logic [7:0]      even_addr;
   logic [7:0]      odd_addr;
@@ -117,17 +87,24 @@ module pim_rdctl (
   always_ff @(posedge core_clk or negedge core_rst_n_int) begin
     if (!core_rst_n_int) begin
       req_valid <= 1'b0;
-      req_trib <= 3'd0;
+      loop_trib <= 3'd0;
       req_start <= 1'b0;
       ready_seen <= 1'b0;
       odtu_ready <= 1'b0;
     end else begin
       req_valid <= odtu_req_valid;
-      req_trib <= odtu_req_trib;
+      loop_trib <= odtu_req_trib;
       req_start <= odtu_req_start;
       ready_seen <= odtu_ready;
       odtu_ready <= 1'b1;
     end
+  end
+
+  // second copy of the request tributary for the selects, which keeps their load off the hit
+  // decode. it has no reset so that synthesis does not merge the two copies, and its value
+  // only matters while req_valid is set
+  always_ff @(posedge core_clk) begin
+    select_trib <= odtu_req_trib;
   end
 
   assign accepted = req_valid & ready_seen;
@@ -188,59 +165,32 @@ module pim_rdctl (
     end
   end
 
-  // tributary select
-  assign sel_state = state[req_trib];
-  assign sel_enabled = enabled[req_trib];
-  assign sel_two_slot = two_slot[req_trib];
-  assign sel_wp = wp[req_trib];
-  assign sel_rp = rp[req_trib];
-  assign sel_acc = acc[req_trib];
-  assign sel_cm = active_cm[req_trib];
-  assign sel_q = active_q[req_trib];
-  assign sel_r = active_r[req_trib];
-  assign announced_cm = announce_cm[14 * req_trib +: 14];
-  assign announced_q = announce_q[5 * req_trib +: 5];
-  assign announced_r = announce_r[14 * req_trib +: 14];
-
-  // a fault found one cycle earlier has not reached the state yet
-  assign state_now = (fault_pending && fault_trib == req_trib) ? Fault : sel_state;
-
-  assign start_event = accepted & req_start & sel_enabled;
-  assign armed_start = start_event & (state_now == Armed);
-  assign active_now = (state_now == Active) | armed_start;
-  assign restart_selected = start_event & (state_now == Fault) & (announced_cm == 14'd0);
-
-  // fill check
-  assign fill = {sel_wp, 2'b00} - sel_rp;
-  assign underflow = fill[11:5] == 7'd0;
-  assign overflow = fill > 12'd1984;
-  assign fault_now = accepted & (state_now == Active) & (underflow | overflow);
-
-  // accumulator loop
-  assign csa_sum = {1'b0, sel_acc} ^ {1'b0, sel_r} ^ MinusPayload;
-  assign csa_carry = (sel_acc & sel_r) | (sel_acc & MinusPayload[13:0]) | (sel_r & MinusPayload[13:0]);
-  assign acc_minus = csa_sum + {csa_carry, 1'b0};
-  assign acc_plus = sel_acc + sel_r;
-  assign wrap = ~acc_minus[14];
-  assign acc_next = start_event ? announced_r : (wrap ? acc_minus[13:0] : acc_plus);
-
-  // read pointer, both steps formed beside the loop
-  assign rp_base = armed_start ? {sel_wp - 10'd256, 2'b00} : sel_rp;
-  assign q_used = start_event ? announced_q : sel_q;
-  assign step_short = sel_two_slot ? {q_used, 1'b0} : {1'b0, q_used};
-  assign step_long = step_short + (sel_two_slot ? 6'd2 : 6'd1);
-  assign rp_short = rp_base + {6'd0, step_short};
-  assign rp_long = rp_base + {6'd0, step_long};
-  assign rp_wrap = start_event ? rp_short : rp_long;
-  assign rp_next = wrap ? rp_wrap : rp_short;
-
-  // tributary state bank
+  // per-tributary state and update
   for (genvar t = 0; t < 8; t++) begin : g_trib
     logic        bank_clk;
-    logic        selected;
+    logic        hit;
+    logic        start_event;
+    logic        armed_start;
     logic        restart;
     logic        check_hit;
     logic        fault_hit;
+    logic        overflow;
+    logic [13:0] announced_cm;
+    logic [4:0]  announced_q;
+    logic [13:0] announced_r;
+    logic [14:0] csa_sum;
+    logic [13:0] csa_carry;
+    logic [14:0] acc_minus;
+    logic [13:0] acc_plus;
+    logic        wrap;
+    logic [13:0] acc_next;
+    logic [4:0]  q_used;
+    logic [5:0]  step_short;
+    logic [5:0]  step_long;
+    logic [11:0] rp_short;
+    logic [11:0] rp_long;
+    logic [11:0] rp_wrap;
+    logic [11:0] rp_next;
     logic [13:0] acc_reg;
     logic [11:0] rp_reg;
     logic [13:0] cm_reg;
@@ -253,14 +203,48 @@ module pim_rdctl (
     logic        underflow_reg;
     logic        overflow_reg;
 
-    assign selected = accepted & (req_trib == t);
-    assign restart = hold | map_hit[t] | (restart_selected & (req_trib == t));
-    assign check_hit = (check_index == t) & (check_gap >= 10'd256);
+    assign hit = accepted & (loop_trib == t);
     assign fault_hit = fault_pending & (fault_trib == t);
+    assign check_hit = (check_index == t) & (check_gap >= 10'd256);
+    assign announced_cm = announce_cm[14 * t +: 14];
+    assign announced_q = announce_q[5 * t +: 5];
+    assign announced_r = announce_r[14 * t +: 14];
+
+    // a fault found one cycle earlier has not reached the state yet
+    assign state_now[t] = fault_hit ? Fault : state_reg;
+
+    assign start_event = hit & req_start & enabled[t];
+    assign armed_start = start_event & (state_now[t] == Armed);
+    assign active_now[t] = (state_now[t] == Active) | armed_start;
+    assign restart = hold | map_hit[t] | (start_event & (state_now[t] == Fault) & (announced_cm == 14'd0));
+
+    // fill check
+    assign fill[t] = {wp[t], 2'b00} - rp_reg;
+    assign underflow[t] = fill[t][11:5] == 7'd0;
+    assign overflow = fill[t] > 12'd1984;
+    assign fault_found[t] = hit & (state_now[t] == Active) & (underflow[t] | overflow);
+
+    // accumulator loop
+    assign csa_sum = {1'b0, acc_reg} ^ {1'b0, r_reg} ^ MinusPayload;
+    assign csa_carry = (acc_reg & r_reg) | (acc_reg & MinusPayload[13:0]) | (r_reg & MinusPayload[13:0]);
+    assign acc_minus = csa_sum + {csa_carry, 1'b0};
+    assign acc_plus = acc_reg + r_reg;
+    assign wrap = ~acc_minus[14];
+    assign acc_next = start_event ? announced_r : (wrap ? acc_minus[13:0] : acc_plus);
+
+    // read pointer, both steps formed beside the loop
+    assign rp_base[t] = armed_start ? {wp[t] - 10'd256, 2'b00} : rp_reg;
+    assign q_used = start_event ? announced_q : q_reg;
+    assign step_short = two_slot[t] ? {q_used, 1'b0} : {1'b0, q_used};
+    assign step_long = step_short + (two_slot[t] ? 6'd2 : 6'd1);
+    assign rp_short = rp_base[t] + {6'd0, step_short};
+    assign rp_long = rp_base[t] + {6'd0, step_long};
+    assign rp_wrap = start_event ? rp_short : rp_long;
+    assign rp_next = wrap ? rp_wrap : rp_short;
 
     pim_clock_gate u_bank_gate (
       .clk(core_clk),
-      .enable(selected),
+      .enable(hit),
       .test_enable(gate_test_enable),
       .gated_clk(bank_clk)
     );
@@ -288,11 +272,11 @@ module pim_rdctl (
         state_reg <= Idle;
       end else if (restart) begin
         state_reg <= Idle;
-      end else if (start_event && req_trib == t) begin
-        case (state_now)
+      end else if (start_event) begin
+        case (state_now[t])
           Idle: state_reg <= enough_reg ? Armed : Idle;
           Armed: state_reg <= Active;
-          default: state_reg <= state_now;
+          default: state_reg <= state_now[t];
         endcase
       end else if (fault_hit) begin
         state_reg <= Fault;
@@ -333,11 +317,7 @@ module pim_rdctl (
     end
 
     assign acc[t] = acc_reg;
-    assign rp[t] = rp_reg;
     assign active_cm[t] = cm_reg;
-    assign active_q[t] = q_reg;
-    assign active_r[t] = r_reg;
-    assign state[t] = state_reg;
     assign restart_wp[t] = restart_wp_reg;
     assign enough[t] = enough_reg;
     assign trib_state_gray[2 * t +: 2] = state_shown;
@@ -363,36 +343,39 @@ module pim_rdctl (
       fault_trib <= 3'd0;
       fault_underflow <= 1'b0;
     end else begin
-      fault_pending <= fault_now;
-      fault_trib <= req_trib;
-      fault_underflow <= underflow;
+      fault_pending <= |fault_found;
+      fault_trib <= select_trib;
+      fault_underflow <= underflow[select_trib];
     end
   end
 
   assign pipe_fault = fault_pending;
 
   // row addresses from the state before the update
-  assign row = rp_base[10:4];
-  assign even_addr = {req_trib[1:0], row[6:1] + {5'd0, row[0]}};
-  assign odd_addr = {req_trib[1:0], row[6:1]};
-  assign bank_read = accepted & active_now;
+  assign sel_rp_base = rp_base[select_trib];
+  assign row = sel_rp_base[10:4];
+  assign even_addr = {select_trib[1:0], row[6:1] + {5'd0, row[0]}};
+  assign odd_addr = {select_trib[1:0], row[6:1]};
+  assign bank_read = accepted & active_now[select_trib];
 
   always_ff @(posedge core_clk or negedge core_rst_n_int) begin
     if (!core_rst_n_int) begin
       store_b_read <= 4'd0;
       store_b_addr <= 32'd0;
     end else begin
-      store_b_read <= {{2{bank_read & req_trib[2]}}, {2{bank_read & ~req_trib[2]}}};
-      if (bank_read && !req_trib[2]) begin
+      store_b_read <= {{2{bank_read & select_trib[2]}}, {2{bank_read & ~select_trib[2]}}};
+      if (bank_read && !select_trib[2]) begin
         store_b_addr[15:0] <= {odd_addr, even_addr};
       end
-      if (bank_read && req_trib[2]) begin
+      if (bank_read && select_trib[2]) begin
         store_b_addr[31:16] <= {odd_addr, even_addr};
       end
     end
   end
 
   // request pipeline into the distributor
+  assign start_selected = accepted & req_start & enabled[select_trib];
+
   always_ff @(posedge core_clk or negedge core_rst_n_int) begin
     if (!core_rst_n_int) begin
       pipe_valid <= 1'b0;
@@ -402,14 +385,14 @@ module pim_rdctl (
   end
 
   always_ff @(posedge core_clk) begin
-    pipe_trib <= req_trib;
-    pipe_two_slot <= sel_two_slot;
-    pipe_mute <= ~active_now;
-    pipe_acc <= start_event ? 14'd0 : sel_acc;
-    pipe_cm <= start_event ? announced_cm : sel_cm;
-    pipe_offset <= rp_base[3:0];
-    pipe_odd_row <= rp_base[4];
-    pipe_stream <= req_trib[2];
+    pipe_trib <= select_trib;
+    pipe_two_slot <= two_slot[select_trib];
+    pipe_mute <= ~active_now[select_trib];
+    pipe_acc <= start_selected ? 14'd0 : acc[select_trib];
+    pipe_cm <= start_selected ? announce_cm[14 * select_trib +: 14] : active_cm[select_trib];
+    pipe_offset <= sel_rp_base[3:0];
+    pipe_odd_row <= sel_rp_base[4];
+    pipe_stream <= select_trib[2];
   end
 
   // start event into the cm engine
@@ -417,17 +400,17 @@ module pim_rdctl (
     if (!core_rst_n_int) begin
       start_valid <= 1'b0;
     end else begin
-      start_valid <= start_event;
+      start_valid <= start_selected;
     end
   end
 
   always_ff @(posedge core_clk) begin
-    start_trib <= req_trib;
-    start_state <= state_now;
-    start_enough <= enough[req_trib];
-    start_fill <= fill;
-    start_cm <= sel_cm;
-    start_two_slot <= sel_two_slot;
+    start_trib <= select_trib;
+    start_state <= state_now[select_trib];
+    start_enough <= enough[select_trib];
+    start_fill <= fill[select_trib];
+    start_cm <= active_cm[select_trib];
+    start_two_slot <= two_slot[select_trib];
   end
 
 endmodule

@@ -1,0 +1,1827 @@
+module pim_tb;
+  import pim_tb_pkg::*;
+
+  localparam int MAX_FRAMES = 32;
+  localparam int HISTORY = 16384;
+  localparam int FAST_FRAME_REQUESTS = 72;
+  localparam int START_SPACING = 130;
+  localparam int ALARM_ROW = 6;
+  localparam int MIN_MATCH = 6;
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam real SDH_PERIOD = 12.86;
+  localparam real APB_PERIOD = 20.0;
+
+  typedef enum int {IDLE, ARMED, ACTIVE, FAULT} trib_state_t;
+  typedef enum int {SCHEDULE_OFF, SCHEDULE_REGULAR, SCHEDULE_SATURATED, SCHEDULE_BURST} schedule_t;
+
+  typedef struct packed {
+    longint edge_index;
+    longint k;
+    longint horizon;
+    int trib;
+    int cm;
+    int ts;
+    bit start;
+    bit enabled;
+    bit sdh_reset;
+  } request_t;
+
+  typedef struct packed {
+    longint open_at;
+    longint close_at;
+    int close_frame;
+    bit closed;
+  } window_t;
+
+  logic core_clk = 1'b0;
+  logic sdh_clk = 1'b0;
+  logic pclk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic sdh_rst_n = 1'b0;
+  logic presetn = 1'b0;
+
+  logic [31:0] stream_data [2];
+  logic stream_frame [2];
+  logic stream_oh [2];
+
+  logic odtu_req_valid = 1'b0;
+  logic [2:0] odtu_req_trib = 3'd0;
+  logic odtu_req_start = 1'b0;
+  logic odtu_ready;
+  logic odtu_rsp_valid;
+  logic [2:0] odtu_rsp_trib;
+  logic [127:0] odtu_rsp_data;
+  logic odtu_jc_valid;
+  logic [2:0] odtu_jc_trib;
+  logic [47:0] odtu_jc_data;
+
+  logic [11:0] apb_paddr = 12'h000;
+  logic apb_psel = 1'b0;
+  logic apb_penable = 1'b0;
+  logic apb_pwrite = 1'b0;
+  logic [31:0] apb_pwdata = 32'h0;
+  logic [3:0] apb_pstrb = 4'h0;
+  logic [2:0] apb_pprot = 3'h0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  logic [143:0] egr_in = '0;
+  logic [143:0] egr_out;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [7:0] scan_in = 8'h00;
+  logic [7:0] scan_out;
+
+  pim dut (
+    .core_clk       (core_clk),
+    .sdh_clk        (sdh_clk),
+    .pclk           (pclk),
+    .core_rst_n     (core_rst_n),
+    .sdh_rst_n      (sdh_rst_n),
+    .presetn        (presetn),
+    .stm0_data      (stream_data[0]),
+    .stm0_frame     (stream_frame[0]),
+    .stm0_oh        (stream_oh[0]),
+    .stm1_data      (stream_data[1]),
+    .stm1_frame     (stream_frame[1]),
+    .stm1_oh        (stream_oh[1]),
+    .odtu_req_valid (odtu_req_valid),
+    .odtu_req_trib  (odtu_req_trib),
+    .odtu_req_start (odtu_req_start),
+    .odtu_ready     (odtu_ready),
+    .odtu_rsp_valid (odtu_rsp_valid),
+    .odtu_rsp_trib  (odtu_rsp_trib),
+    .odtu_rsp_data  (odtu_rsp_data),
+    .odtu_jc_valid  (odtu_jc_valid),
+    .odtu_jc_trib   (odtu_jc_trib),
+    .odtu_jc_data   (odtu_jc_data),
+    .apb_paddr      (apb_paddr),
+    .apb_psel       (apb_psel),
+    .apb_penable    (apb_penable),
+    .apb_pwrite     (apb_pwrite),
+    .apb_pwdata     (apb_pwdata),
+    .apb_pstrb      (apb_pstrb),
+    .apb_pprot      (apb_pprot),
+    .apb_prdata     (apb_prdata),
+    .apb_pready     (apb_pready),
+    .apb_pslverr    (apb_pslverr),
+    .egr_in         (egr_in),
+    .egr_out        (egr_out),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  string test_name = "";
+  bit failed = 1'b0;
+
+  function automatic void fail(string message);
+    if (!failed)
+      $display("BENCH FAIL test=%s at %0t ps: %s", test_name, $time, message);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  // clocks
+
+  real core_period = 7.348;
+
+  initial begin
+    string text;
+    if ($value$plusargs("period_ns=%s", text))
+      core_period = text.atoreal();
+    #1.1;
+    forever #(core_period / 2.0) core_clk = ~core_clk;
+  end
+
+  initial begin
+    #2.3;
+    forever #(SDH_PERIOD / 2.0) sdh_clk = ~sdh_clk;
+  end
+
+  initial begin
+    #0.7;
+    forever #(APB_PERIOD / 2.0) pclk = ~pclk;
+  end
+
+  // scenario files
+
+  logic [31:0] config_line [0:10];
+  logic [15:0] trib_line [0:MAX_FRAMES*8-1];
+  logic [15:0] pointer_line [0:MAX_FRAMES*32-1];
+  logic [15:0] expected_line [0:MAX_FRAMES*32-1];
+  logic [3:0] service_line [0:MAX_FRAMES*8-1];
+
+  int frames;
+  logic [15:0] scenario_map;
+  logic [31:0] seed;
+  int frames_to_run;
+
+  task automatic load_scenario(string name);
+    string prefix;
+    prefix = {"tests/cases/", name};
+    $readmemh({prefix, ".cfg.hex"}, config_line);
+    $readmemh({prefix, ".trib.hex"}, trib_line);
+    $readmemh({prefix, ".ptr.hex"}, pointer_line);
+    $readmemh({prefix, ".exp.hex"}, expected_line);
+    $readmemh({prefix, ".svc.hex"}, service_line);
+    frames = int'(config_line[0]);
+    scenario_map = config_line[1][15:0];
+    seed = config_line[10];
+    if (frames < 1 || frames > MAX_FRAMES)
+      fail($sformatf("scenario %s has %0d frames", name, frames));
+  endtask
+
+  function automatic logic [15:0] pointer_at(int f, int g);
+    return pointer_line[f * 32 + g];
+  endfunction
+
+  function automatic int act_at(int f, int t);
+    if (f < 0)
+      return ACT_NONE;
+    return int'(trib_line[f * 8 + t][15:14]);
+  endfunction
+
+  function automatic bit jump_at(int f, int t);
+    if (f < 0)
+      return 1'b0;
+    return trib_line[f * 8 + t][13];
+  endfunction
+
+  function automatic int offset_at(int f, int t);
+    if (f < 0)
+      return int'(config_line[2 + t]);
+    return int'(trib_line[f * 8 + t][9:0]);
+  endfunction
+
+  function automatic logic [1:0] service_at(int f, int t);
+    return service_line[f * 8 + t][1:0];
+  endfunction
+
+  function automatic int expected_state(int f, int g);
+    return int'(expected_line[f * 32 + g][15:13]);
+  endfunction
+
+  function automatic int width(int t);
+    return scenario_map[t / 4] ? 16 : 4;
+  endfunction
+
+  function automatic bit mapped(int t);
+    return !scenario_map[t / 4] || t % 4 == 0;
+  endfunction
+
+  // sdh mapper
+
+  int stream_frame_index [2];
+  int stream_row [2];
+  int stream_word [2];
+  bit stream_on [2];
+  int stream_delay [2];
+  bit streams_done;
+  event row_started;
+
+  int vc_count [8];
+  longint generated [8];
+  longint horizon [8];
+  bit in_service [8];
+  logic [7:0] history [8][HISTORY];
+  window_t windows [8][$];
+
+  function automatic void mapper_reset();
+    for (int t = 0; t < 8; t++) begin
+      int x;
+      int frame_size;
+      x = width(t);
+      frame_size = 9 * 261 * x;
+      vc_count[t] = ((6 * 261 * x - 3 * x * offset_at(-1, t)) % frame_size + frame_size) % frame_size;
+      generated[t] = 0;
+      horizon[t] = 0;
+      in_service[t] = 1'b0;
+      windows[t].delete();
+    end
+    for (int s = 0; s < 2; s++) begin
+      stream_frame_index[s] = 0;
+      stream_row[s] = 0;
+      stream_word[s] = 0;
+      stream_on[s] = 1'b0;
+      stream_data[s] = 32'h0;
+      stream_frame[s] = 1'b0;
+      stream_oh[s] = 1'b0;
+    end
+  endfunction
+
+  function automatic void open_window(int t);
+    if (windows[t].size() > 0 && !windows[t][$].closed)
+      return;
+    windows[t].push_back('{open_at: generated[t], close_at: NEVER, close_frame: 0, closed: 1'b0});
+  endfunction
+
+  function automatic void close_window(int t, int f);
+    if (windows[t].size() == 0 || windows[t][$].closed)
+      windows[t].push_back('{open_at: generated[t], close_at: generated[t], close_frame: f, closed: 1'b1});
+    else begin
+      windows[t][$].close_at = generated[t];
+      windows[t][$].close_frame = f;
+      windows[t][$].closed = 1'b1;
+    end
+  endfunction
+
+  function automatic void period_start(int s, int f);
+    for (int t = 4 * s; t < 4 * s + 4; t++) begin
+      logic [1:0] service;
+      if (!mapped(t))
+        continue;
+      service = service_at(f, t);
+      if (in_service[t] && !service[0])
+        open_window(t);
+      if (service[1])
+        close_window(t, f);
+      in_service[t] = service[0];
+      if (in_service[t])
+        horizon[t] = generated[t];
+    end
+  endfunction
+
+  function automatic logic [7:0] next_vc_byte(int t, bit masked);
+    int x;
+    int row_size;
+    int column;
+    bit first_row;
+    logic [7:0] value;
+    x = width(t);
+    row_size = 261 * x;
+    column = vc_count[t] % row_size;
+    first_row = vc_count[t] < row_size;
+    vc_count[t] = (vc_count[t] + 1) % (9 * row_size);
+    if (column == 0)
+      return first_row ? 8'h4A : 8'h00;
+    if (column < x)
+      return 8'h00;
+    value = prbs_byte(seed, t, 32'(generated[t]));
+    history[t][generated[t] % HISTORY] = masked ? 8'hFF : value;
+    generated[t]++;
+    if (in_service[t])
+      horizon[t] = generated[t];
+    return value;
+  endfunction
+
+  function automatic logic [31:0] map_word(int s);
+    int f;
+    int r;
+    int w;
+    logic [31:0] word;
+    f = stream_frame_index[s];
+    r = stream_row[s];
+    w = stream_word[s];
+    word = 32'h0;
+    for (int j = 0; j < 4; j++) begin
+      int c;
+      int g;
+      int t;
+      int x;
+      logic [15:0] pointer;
+      bit masked;
+      logic [7:0] value;
+      c = 4 * w + j;
+      g = 16 * s + c % 16;
+      t = scenario_map[s] ? 4 * s : 4 * s + j;
+      x = width(t);
+      pointer = pointer_at(f, g);
+      masked = pointer == 16'hFFFF && (r == 3 || w >= OVERHEAD_WORDS);
+      value = 8'h00;
+      if (w < OVERHEAD_WORDS) begin
+        if (r == 3 && c < 16)
+          value = pointer[15:8];
+        else if (r == 3 && c >= 48 && c < 64)
+          value = pointer[7:0];
+        else if (r == 3 && c >= 96 && act_at(f, t) == ACT_NEGATIVE)
+          value = next_vc_byte(t, masked);
+      end else begin
+        int period;
+        int position;
+        period = r >= 3 ? f : f - 1;
+        position = ((r + 6) % 9) * 261 * x + (x == 4 ? w - OVERHEAD_WORDS : 4 * (w - OVERHEAD_WORDS) + j);
+        if (!(r == 3 && act_at(f, t) == ACT_POSITIVE && position < 3 * x)) begin
+          if (jump_at(period, t) && position == 3 * x * offset_at(period, t)) begin
+            vc_count[t] = 0;
+            if (!service_at(period, t)[1])
+              open_window(t);
+          end
+          value = next_vc_byte(t, masked);
+        end
+      end
+      if (masked)
+        value = 8'hFF;
+      word[31 - 8 * j -: 8] = value;
+    end
+    return word;
+  endfunction
+
+  always @(negedge sdh_clk) begin
+    for (int s = 0; s < 2; s++) begin
+      if (stream_on[s] && stream_delay[s] > 0)
+        stream_delay[s]--;
+      else if (stream_on[s]) begin
+        if (stream_row[s] == 3 && stream_word[s] == 0)
+          period_start(s, stream_frame_index[s]);
+        stream_data[s] = map_word(s);
+        stream_frame[s] = stream_row[s] == 0 && stream_word[s] == 0;
+        stream_oh[s] = stream_word[s] < OVERHEAD_WORDS;
+        stream_word[s]++;
+        if (stream_word[s] == ROW_WORDS) begin
+          stream_word[s] = 0;
+          stream_row[s]++;
+          if (s == 0)
+            -> row_started;
+          if (stream_row[s] == ROWS) begin
+            stream_row[s] = 0;
+            stream_frame_index[s]++;
+            if (stream_frame_index[s] == frames_to_run)
+              stream_on[s] = 1'b0;
+          end
+        end
+      end else begin
+        stream_data[s] = 32'h0;
+        stream_frame[s] = 1'b0;
+        stream_oh[s] = 1'b0;
+      end
+    end
+    streams_done = stream_frame_index[0] >= frames_to_run && stream_frame_index[1] >= frames_to_run;
+  end
+
+  task automatic start_streams(int skew);
+    @(negedge sdh_clk);
+    stream_delay[0] = 0;
+    stream_delay[1] = skew;
+    stream_on[0] = 1'b1;
+    stream_on[1] = 1'b1;
+  endtask
+
+  task automatic wait_stream(int f, int row, int word);
+    while (stream_frame_index[0] < f || (stream_frame_index[0] == f && stream_row[0] < row))
+      @(row_started);
+    while (stream_frame_index[0] == f && stream_row[0] == row && stream_word[0] < word)
+      @(negedge sdh_clk);
+  endtask
+
+  // apb master
+
+  bit apb_lock = 1'b0;
+  int apb_allowed_waits = 0;
+  bit apb_busy = 1'b0;
+  bit apb_write_access;
+  logic [11:0] apb_address;
+  logic [31:0] apb_data;
+  logic [3:0] apb_strobe;
+  logic [31:0] apb_result;
+  bit apb_error;
+
+  task automatic apb_take();
+    while (apb_lock)
+      @(negedge pclk);
+    apb_lock = 1'b1;
+  endtask
+
+  task automatic apb_give();
+    apb_lock = 1'b0;
+  endtask
+
+  // one process owns the bus, so that a transfer is compiled once and not at every call
+  always begin
+    int waits;
+    wait (apb_busy);
+    @(negedge pclk);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_paddr = apb_address;
+    apb_pwrite = apb_write_access;
+    apb_pwdata = apb_write_access ? apb_data : $urandom;
+    apb_pstrb = apb_write_access ? apb_strobe : 4'h0;
+    apb_pprot = 3'($urandom);
+    @(negedge pclk);
+    apb_penable = 1'b1;
+    waits = 0;
+    @(posedge pclk);
+    while (!apb_pready) begin
+      waits++;
+      if (waits > apb_allowed_waits)
+        fail($sformatf("apb %s of %03h: no PREADY after %0d wait states", apb_write_access ? "write" : "read",
+                       apb_address, waits));
+      @(posedge pclk);
+    end
+    apb_result = apb_prdata;
+    apb_error = apb_pslverr;
+    @(negedge pclk);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
+    apb_pstrb = 4'h0;
+    apb_busy = 1'b0;
+  end
+
+  task automatic apb_transfer_locked(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                                     output logic [31:0] read_data, output bit error);
+    apb_write_access = write;
+    apb_address = address;
+    apb_data = data;
+    apb_strobe = strobe;
+    apb_busy = 1'b1;
+    wait (!apb_busy);
+    read_data = apb_result;
+    error = apb_error;
+  endtask
+
+  task automatic apb_transfer(bit write, logic [11:0] address, logic [31:0] data, logic [3:0] strobe,
+                              output logic [31:0] read_data, output bit error);
+    apb_take();
+    apb_transfer_locked(write, address, data, strobe, read_data, error);
+    apb_give();
+  endtask
+
+  task automatic apb_read(logic [11:0] address, output logic [31:0] data);
+    bit error;
+    apb_transfer(1'b0, address, 32'h0, 4'h0, data, error);
+    if (error)
+      fail($sformatf("apb read of %03h: PSLVERR", address));
+  endtask
+
+  task automatic apb_write(logic [11:0] address, logic [31:0] data, logic [3:0] strobe = 4'hF);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, strobe, unused, error);
+    if (error)
+      fail($sformatf("apb write of %08h to %03h: PSLVERR", data, address));
+  endtask
+
+  task automatic apb_write_refused(logic [11:0] address, logic [31:0] data, string reason);
+    logic [31:0] unused;
+    bit error;
+    apb_transfer(1'b1, address, data, 4'hF, unused, error);
+    if (!error)
+      fail($sformatf("apb write of %08h to %03h %s: no PSLVERR", data, address, reason));
+  endtask
+
+  task automatic apb_expect(logic [11:0] address, logic [31:0] value, logic [31:0] mask = 32'hFFFF_FFFF);
+    logic [31:0] data;
+    apb_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("register %03h reads %08h, expected %08h (mask %08h)", address, data, value, mask));
+  endtask
+
+  task automatic wait_status_clear(int bit_index, int limit_cycles = 400);
+    logic [31:0] status;
+    for (int i = 0; i < limit_cycles; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (!status[bit_index])
+        return;
+    end
+    fail($sformatf("STATUS bit %0d still set", bit_index));
+  endtask
+
+  task automatic wait_status_set(int bit_index, int limit_cycles = 40);
+    logic [31:0] status;
+    for (int i = 0; i < limit_cycles; i++) begin
+      apb_read(ADDR_STATUS, status);
+      if (status[bit_index])
+        return;
+    end
+    fail($sformatf("STATUS bit %0d never set", bit_index));
+  endtask
+
+  // core map as the bench believes it
+
+  logic [9:0] core_map = 10'h0;
+
+  function automatic logic [9:0] map_fields(logic [15:0] value);
+    return {value[15:8], value[1:0]};
+  endfunction
+
+  function automatic bit enabled_in(logic [9:0] fields, int t);
+    return fields[2 + t] && (!fields[t / 4] || t % 4 == 0);
+  endfunction
+
+  function automatic int ts_in(logic [9:0] fields, int t);
+    return fields[t / 4] ? 2 : 1;
+  endfunction
+
+  // bytes that the extractor and write queue may still hold when the bench has already sent them
+  function automatic int write_lag(int ts);
+    return ts == 2 ? 96 : 24;
+  endfunction
+
+  // odtu request driver
+
+  schedule_t schedule = SCHEDULE_OFF;
+  int slot_owner [8];
+  longint schedule_cycle = 0;
+  longint slot_index = 0;
+  longint drive_cycle = 0;
+  int request_index [8];
+  int frame_requests [8];
+  longint last_start_cycle [8];
+  int flood_trib = -1;
+  bit muted [8];
+  int forced_trib = -1;
+  bit first_ready_pending = 1'b1;
+  int first_ready_trib = 0;
+  bit junk_requests = 1'b1;
+
+  trib_state_t state [8];
+
+  function automatic void driver_reset();
+    for (int t = 0; t < 8; t++) begin
+      request_index[t] = 0;
+      frame_requests[t] = 0;
+      last_start_cycle[t] = -1000;
+    end
+  endfunction
+
+  function automatic void set_slot_owners(logic [15:0] map_value);
+    for (int s = 0; s < 2; s++) begin
+      if (map_value[s]) begin
+        slot_owner[4 * s] = 4 * s;
+        slot_owner[4 * s + 1] = 4 * s;
+        slot_owner[4 * s + 2] = 4 * s + 1;
+        slot_owner[4 * s + 3] = 4 * s + 3;
+      end else begin
+        for (int j = 0; j < 4; j++)
+          slot_owner[4 * s + j] = 4 * s + j;
+      end
+    end
+  endfunction
+
+  // a tributary that carries no data gets short server frames, so that it reaches ACTIVE sooner
+  function automatic int frame_length(int t);
+    int ts;
+    ts = ts_in(core_map, t);
+    if (!enabled_in(core_map, t) || state[t] == ACTIVE || state[t] == ARMED)
+      return REQUESTS_PER_SLOT * ts;
+    return FAST_FRAME_REQUESTS * ts;
+  endfunction
+
+  function automatic longint slot_cycle(longint i);
+    if (schedule == SCHEDULE_BURST)
+      return ((i / 64) * 64 * SERVER_FRAME_CYCLES) / (8 * REQUESTS_PER_SLOT) + i % 64;
+    return (i * SERVER_FRAME_CYCLES) / (8 * REQUESTS_PER_SLOT);
+  endfunction
+
+  function automatic int scheduled_trib();
+    int owner;
+    owner = -1;
+    case (schedule)
+      SCHEDULE_REGULAR, SCHEDULE_BURST: begin
+        if (slot_index < 8 * REQUESTS_PER_SLOT && schedule_cycle == slot_cycle(slot_index)) begin
+          owner = schedule == SCHEDULE_BURST ? slot_owner[(slot_index / 8) % 8] : slot_owner[slot_index % 8];
+          slot_index++;
+        end
+        schedule_cycle++;
+        if (schedule_cycle == SERVER_FRAME_CYCLES) begin
+          schedule_cycle = 0;
+          slot_index = 0;
+        end
+      end
+      SCHEDULE_SATURATED: begin
+        owner = slot_owner[slot_index % 8];
+        slot_index++;
+      end
+      default: ;
+    endcase
+    if (owner >= 0 && muted[owner])
+      owner = -1;
+    return owner;
+  endfunction
+
+  function automatic void issue(int t);
+    bit start;
+    start = request_index[t] >= frame_requests[t] && drive_cycle - last_start_cycle[t] >= START_SPACING &&
+            t != flood_trib;
+    if (!start && t != flood_trib && state[t] != ACTIVE && request_index[t] >= FAST_FRAME_REQUESTS * ts_in(core_map, t))
+      frame_requests[t] = request_index[t];
+    if (start) begin
+      request_index[t] = 0;
+      frame_requests[t] = frame_length(t);
+      last_start_cycle[t] = drive_cycle;
+    end
+    request_index[t]++;
+    odtu_req_valid = 1'b1;
+    odtu_req_trib = 3'(t);
+    odtu_req_start = start;
+  endfunction
+
+  always @(negedge core_clk) begin
+    int t;
+    int scheduled;
+    drive_cycle++;
+    odtu_req_valid = 1'b0;
+    odtu_req_trib = 3'($urandom);
+    odtu_req_start = 1'($urandom);
+    egr_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    if (!odtu_ready) begin
+      if (junk_requests && drive_cycle % 3 == 0)
+        odtu_req_valid = 1'b1;
+    end else begin
+      t = -1;
+      if (first_ready_pending) begin
+        first_ready_pending = 1'b0;
+        t = first_ready_trib;
+      end
+      if (forced_trib >= 0) begin
+        t = forced_trib;
+        forced_trib = -1;
+      end
+      scheduled = scheduled_trib();
+      if (flood_trib >= 0)
+        scheduled = flood_trib;
+      if (t < 0)
+        t = scheduled;
+      if (t >= 0)
+        issue(t);
+    end
+  end
+
+  // response, justification control and pass-through monitor
+
+  longint edge_index = 0;
+  bit monitor_on = 1'b0;
+  request_t pending [$];
+  longint monitor_k [8];
+  int request_cm [8];
+  int announced_cm [8];
+  int previous_cm [8];
+
+  bit jc_pending [8];
+  bit jc_optional [8];
+  longint jc_start_edge [8];
+  bit jc_arrived [8];
+  int jc_cm [8];
+  int jc_cnd [8];
+  int optional_jc_seen [8];
+  int optional_jc_missed [8];
+
+  bit start_processed [8];
+  trib_state_t start_state [8];
+  int start_ts [8];
+  int start_cm_old [8];
+  bit start_fill_valid [8];
+  longint start_fill [8];
+  bit start_fill_prev_valid [8];
+  longint start_fill_prev [8];
+  bit start_uncertain [8];
+  bit start_sdh_reset [8];
+  bit fill_prev_valid [8];
+  longint fill_prev [8];
+
+  int checker_cm [8];
+  bit aligned [8];
+  bit tolerant [8];
+  int tolerant_frame [8];
+  bit entry_pending [8];
+  longint entry_horizon [8];
+  longint next_byte [8];
+  longint verified [8];
+  longint verified_total [8];
+  int alignments [8];
+  int restarts [8];
+  int faults [8];
+  logic [7:0] underflow_seen = 8'h0;
+  logic [7:0] overflow_seen = 8'h0;
+
+  bit restart_active [8];
+  bit restart_for_map [8];
+  bit restart_done [8];
+  longint restart_from [8];
+  longint restart_to [8];
+
+  longint answers = 0;
+  longint accepted = 0;
+  int max_latency = 0;
+  longint saturated_from = NEVER;
+  longint saturated_to = NEVER;
+  longint saturated_answers = 0;
+  longint released_edge = -1;
+  bit ready_checked = 1'b1;
+  logic [143:0] egr_sample [2];
+  int egr_valid = 0;
+
+  function automatic void checker_reset();
+    pending.delete();
+    for (int t = 0; t < 8; t++) begin
+      monitor_k[t] = 0;
+      request_cm[t] = 0;
+      announced_cm[t] = 0;
+      previous_cm[t] = 0;
+      jc_pending[t] = 1'b0;
+      jc_arrived[t] = 1'b0;
+      start_processed[t] = 1'b0;
+      fill_prev_valid[t] = 1'b0;
+      checker_cm[t] = 0;
+      state[t] = IDLE;
+      aligned[t] = 1'b0;
+      tolerant[t] = 1'b0;
+      entry_pending[t] = 1'b0;
+      restart_active[t] = 1'b0;
+    end
+  endfunction
+
+  function automatic void schedule_restart(int t, longint from_edge, longint to_edge, bit for_map = 1'b1);
+    restart_active[t] = 1'b1;
+    restart_for_map[t] = for_map;
+    restart_done[t] = 1'b0;
+    restart_from[t] = from_edge;
+    restart_to[t] = to_edge;
+  endfunction
+
+  function automatic void force_restart(int t);
+    state[t] = IDLE;
+    aligned[t] = 1'b0;
+    tolerant[t] = 1'b0;
+    entry_pending[t] = 1'b0;
+    fill_prev_valid[t] = 1'b0;
+    restart_done[t] = 1'b1;
+    restarts[t]++;
+  endfunction
+
+  function automatic bit in_restart_window(int t, longint at_edge);
+    return restart_active[t] && at_edge >= restart_from[t] && at_edge < restart_to[t];
+  endfunction
+
+  function automatic bit in_map_window(int t, longint at_edge);
+    return in_restart_window(t, at_edge) && restart_for_map[t];
+  endfunction
+
+  function automatic void accept_request();
+    request_t e;
+    int t;
+    t = int'(odtu_req_trib);
+    if (odtu_req_start)
+      monitor_k[t] = 0;
+    else
+      monitor_k[t]++;
+    e.edge_index = edge_index;
+    e.trib = t;
+    e.start = odtu_req_start;
+    e.k = monitor_k[t];
+    e.enabled = enabled_in(core_map, t);
+    e.ts = ts_in(core_map, t);
+    e.sdh_reset = !sdh_rst_n;
+    if (e.start && e.enabled)
+      request_cm[t] = announced_cm[t];
+    e.cm = request_cm[t];
+    e.horizon = horizon[t];
+    pending.push_back(e);
+    accepted++;
+    if (e.start && (e.enabled || in_map_window(t, edge_index))) begin
+      if (jc_pending[t] && !jc_optional[t])
+        fail($sformatf("trib %0d: start before the justification control of the previous start", t));
+      jc_pending[t] = 1'b1;
+      jc_optional[t] = in_map_window(t, edge_index) || !e.enabled;
+      jc_start_edge[t] = edge_index;
+      jc_arrived[t] = 1'b0;
+      start_processed[t] = 1'b0;
+    end
+  endfunction
+
+  function automatic void try_jc_value_check(int t);
+    int cn;
+    int nominal;
+    int expected;
+    int tolerance;
+    if (!start_processed[t] || !jc_arrived[t])
+      return;
+    start_processed[t] = 1'b0;
+    jc_arrived[t] = 1'b0;
+    if (start_uncertain[t])
+      return;
+    if (jc_cnd[t] >= start_ts[t])
+      fail($sformatf("trib %0d: CnD %0d with ts %0d", t, jc_cnd[t], start_ts[t]));
+    cn = start_ts[t] * jc_cm[t] + jc_cnd[t];
+    nominal = nominal_bytes(start_ts[t]);
+    case (start_state[t])
+      IDLE: begin
+        if (start_sdh_reset[t] && cn != 0)
+          fail($sformatf("trib %0d: Cn %0d announced while the sdh domain is in reset", t, cn));
+        if (cn != 0 && cn != nominal)
+          fail($sformatf("trib %0d idle: Cn %0d, expected 0 or %0d", t, cn, nominal));
+        if (cn == nominal && state[t] == IDLE)
+          state[t] = ARMED;
+      end
+      ARMED: begin
+        if (cn != nominal)
+          fail($sformatf("trib %0d armed: Cn %0d, expected %0d", t, cn, nominal));
+      end
+      ACTIVE: begin
+        if (start_fill_valid[t] && start_fill_prev_valid[t] && state[t] == ACTIVE &&
+            !(cn == 0 && start_fill[t] < UNDERFLOW_BYTES + write_lag(start_ts[t]))) begin
+          expected = start_ts[t] * start_cm_old[t] + int'(start_fill[t] - start_fill_prev[t]) +
+                     ((int'(start_fill[t]) - THRESHOLD_BYTES) >>> 3);
+          if (expected < 0)
+            expected = 0;
+          if (expected > start_ts[t] * PAYLOAD_WORDS)
+            expected = start_ts[t] * PAYLOAD_WORDS;
+          tolerance = start_ts[t] == 2 ? 384 : 96;
+          if (cn > expected + tolerance || cn < expected - tolerance)
+            fail($sformatf("trib %0d: Cn %0d, expected about %0d (Cm %0d, fill %0d, previous fill %0d)", t, cn,
+                           expected, start_cm_old[t], start_fill[t], start_fill_prev[t]));
+        end
+      end
+      FAULT: begin
+        if (cn != 0)
+          fail($sformatf("trib %0d in fault: Cn %0d announced", t, cn));
+      end
+      default: ;
+    endcase
+  endfunction
+
+  function automatic void apply_start(request_t e);
+    int t;
+    t = e.trib;
+    start_cm_old[t] = checker_cm[t];
+    checker_cm[t] = e.cm;
+    start_state[t] = state[t];
+    start_ts[t] = e.ts;
+    start_uncertain[t] = in_restart_window(t, e.edge_index);
+    start_sdh_reset[t] = e.sdh_reset;
+    start_fill_valid[t] = 1'b0;
+    case (state[t])
+      ARMED: begin
+        state[t] = ACTIVE;
+        aligned[t] = 1'b0;
+        tolerant[t] = 1'b0;
+        entry_pending[t] = 1'b1;
+        entry_horizon[t] = e.horizon;
+      end
+      ACTIVE: begin
+        start_fill_prev[t] = fill_prev[t];
+        start_fill_prev_valid[t] = fill_prev_valid[t];
+        fill_prev_valid[t] = 1'b0;
+        if (aligned[t] && !tolerant[t] && windows[t].size() == 0) begin
+          start_fill[t] = e.horizon - next_byte[t];
+          start_fill_valid[t] = 1'b1;
+          fill_prev[t] = start_fill[t];
+          fill_prev_valid[t] = 1'b1;
+        end
+      end
+      FAULT: begin
+        if (e.cm == 0) begin
+          state[t] = IDLE;
+          restarts[t]++;
+        end
+      end
+      default: ;
+    endcase
+    start_processed[t] = 1'b1;
+    try_jc_value_check(t);
+  endfunction
+
+  function automatic bit stream_matches(int t, longint b, logic [7:0] bytes [$]);
+    if (b < 0 || b + bytes.size() > generated[t] || b < generated[t] - HISTORY)
+      return 1'b0;
+    foreach (bytes[i])
+      if (history[t][(b + i) % HISTORY] != bytes[i])
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic longint search_stream(int t, longint from_byte, logic [7:0] bytes [$]);
+    longint low;
+    low = from_byte;
+    if (low < generated[t] - HISTORY + 1)
+      low = generated[t] - HISTORY + 1;
+    if (low < 0)
+      low = 0;
+    for (longint b = low; b + bytes.size() <= generated[t]; b++)
+      if (stream_matches(t, b, bytes))
+        return b;
+    return -1;
+  endfunction
+
+  function automatic void drop_windows_before(int t, longint b);
+    while (windows[t].size() > 0 && windows[t][0].closed && windows[t][0].close_at <= b)
+      void'(windows[t].pop_front());
+  endfunction
+
+  function automatic void align(int t, longint b, int count);
+    aligned[t] = 1'b1;
+    tolerant[t] = 1'b0;
+    next_byte[t] = b + count;
+    verified[t] = count;
+    verified_total[t] += count;
+    alignments[t]++;
+    drop_windows_before(t, b);
+  endfunction
+
+  function automatic void enter_fault(int t, longint fill);
+    state[t] = FAULT;
+    aligned[t] = 1'b0;
+    tolerant[t] = 1'b0;
+    faults[t]++;
+    if (fill < 1024)
+      underflow_seen[t] = 1'b1;
+    else
+      overflow_seen[t] = 1'b1;
+  endfunction
+
+  function automatic string byte_list(logic [7:0] bytes [$]);
+    string text;
+    text = "";
+    foreach (bytes[i])
+      text = {text, $sformatf("%02h", bytes[i])};
+    return text;
+  endfunction
+
+  function automatic void check_answer(request_t e, logic [127:0] data);
+    int t;
+    int n;
+    bit uncertain;
+    bit all_zero;
+    logic [7:0] bytes [$];
+    logic [7:0] expected [$];
+    longint fill;
+    longint found;
+    int lag;
+    bit disturbed;
+    t = e.trib;
+    uncertain = 1'b0;
+    if (restart_active[t]) begin
+      if (e.edge_index >= restart_to[t]) begin
+        if (!restart_done[t])
+          force_restart(t);
+        restart_active[t] = 1'b0;
+      end else if (e.edge_index >= restart_from[t])
+        uncertain = 1'b1;
+    end
+
+    if (e.start && e.enabled)
+      apply_start(e);
+
+    if (!e.enabled || state[t] != ACTIVE) begin
+      if (data != 128'h0)
+        fail($sformatf("trib %0d (state %s, %s): answer %h should be all zero", t, state[t].name(),
+                       e.enabled ? "enabled" : "disabled", data));
+      return;
+    end
+
+    n = 16 / e.ts;
+    for (int i = 0; i < n; i++) begin
+      bit data_word;
+      data_word = is_data(e.k, n, i, e.cm);
+      for (int m = 0; m < e.ts; m++) begin
+        logic [7:0] value;
+        value = data[127 - 8 * (e.ts * i + m) -: 8];
+        if (data_word)
+          bytes.push_back(value);
+        else if (value != 8'h00)
+          fail($sformatf("trib %0d request %0d: stuff position %0d carries %02h (Cm %0d)", t, e.k, e.ts * i + m,
+                         value, e.cm));
+      end
+    end
+    all_zero = data == 128'h0;
+
+    if (uncertain && all_zero && bytes.size() > 0) begin
+      force_restart(t);
+      return;
+    end
+
+    if (!aligned[t] && !tolerant[t]) begin
+      if (bytes.size() < MIN_MATCH)
+        return;
+      found = search_stream(t, 0, bytes);
+      if (found < 0)
+        fail($sformatf("trib %0d: first data %s after activation not found in the stream", t, byte_list(bytes)));
+      if (entry_pending[t] && e.start) begin
+        lag = write_lag(e.ts);
+        disturbed = 1'b0;
+        foreach (windows[t][w])
+          if (windows[t][w].open_at > found && windows[t][w].open_at < entry_horizon[t])
+            disturbed = 1'b1;
+        if (!disturbed && (entry_horizon[t] - found < THRESHOLD_BYTES ||
+                           entry_horizon[t] - found > THRESHOLD_BYTES + lag))
+          fail($sformatf("trib %0d: read side starts %0d bytes behind the writer, expected %0d to %0d", t,
+                         entry_horizon[t] - found, THRESHOLD_BYTES, THRESHOLD_BYTES + lag));
+        fill_prev[t] = entry_horizon[t] - found;
+        fill_prev_valid[t] = !disturbed;
+      end
+      entry_pending[t] = 1'b0;
+      align(t, found, bytes.size());
+      return;
+    end
+
+    if (tolerant[t]) begin
+      if (all_zero && bytes.size() >= MIN_MATCH) begin
+        enter_fault(t, 0);
+        return;
+      end
+      if (windows[t].size() > 0 && windows[t][0].closed && bytes.size() >= MIN_MATCH) begin
+        found = search_stream(t, windows[t][0].close_at - 4, bytes);
+        if (found >= 0) begin
+          align(t, found, bytes.size());
+          return;
+        end
+      end
+      if (windows[t].size() > 0 && windows[t][0].closed &&
+          stream_frame_index[t / 4] > windows[t][0].close_frame + 3)
+        fail($sformatf("trib %0d: stream not found again after the skip of frame %0d", t,
+                       windows[t][0].close_frame));
+      return;
+    end
+
+    // the fill here is counted from bytes sent, so it runs ahead of the block's own by up to the write lag
+    fill = e.horizon - next_byte[t];
+    lag = write_lag(e.ts);
+    if (windows[t].size() == 0 && (fill < 16 || fill - lag > OVERFLOW_BYTES) && !all_zero)
+      fail($sformatf("trib %0d request %0d: fill about %0d bytes, expected the store to %s", t, e.k, fill,
+                     fill < 16 ? "underflow" : "overflow"));
+
+    if (stream_matches(t, next_byte[t], bytes)) begin
+      next_byte[t] += bytes.size();
+      verified[t] += bytes.size();
+      verified_total[t] += bytes.size();
+      return;
+    end
+
+    if (all_zero && (windows[t].size() > 0 || fill < UNDERFLOW_BYTES + lag || fill + 16 > OVERFLOW_BYTES)) begin
+      enter_fault(t, fill);
+      return;
+    end
+    if (windows[t].size() > 0 && windows[t][0].open_at <= next_byte[t] + bytes.size() + 4) begin
+      tolerant[t] = 1'b1;
+      aligned[t] = 1'b0;
+      return;
+    end
+    foreach (bytes[i])
+      expected.push_back(history[t][(next_byte[t] + i) % HISTORY]);
+    fail($sformatf("trib %0d request %0d (Cm %0d): data %s, expected %s at stream byte %0d, fill about %0d", t,
+                   e.k, e.cm, byte_list(bytes), byte_list(expected), next_byte[t], fill));
+  endfunction
+
+  function automatic void check_response_port();
+    request_t e;
+    int latency;
+    if (pending.size() > 0 && pending[0].edge_index + LATENCY == edge_index) begin
+      e = pending.pop_front();
+      if (!odtu_rsp_valid)
+        fail($sformatf("trib %0d request of edge %0d: no answer %0d cycles later", e.trib, e.edge_index, LATENCY));
+      if (int'(odtu_rsp_trib) != e.trib)
+        fail($sformatf("answer for trib %0d carries trib %0d", e.trib, odtu_rsp_trib));
+      latency = int'(edge_index - e.edge_index);
+      if (latency > max_latency)
+        max_latency = latency;
+      answers++;
+      if (e.edge_index >= saturated_from && e.edge_index < saturated_to)
+        saturated_answers++;
+      check_answer(e, odtu_rsp_data);
+    end else if (odtu_rsp_valid)
+      fail($sformatf("answer for trib %0d without an accepted request %0d cycles before", odtu_rsp_trib, LATENCY));
+  endfunction
+
+  function automatic void check_jc_port();
+    int t;
+    int cm;
+    int cnd;
+    logic [47:0] expected;
+    if (odtu_jc_valid) begin
+      t = int'(odtu_jc_trib);
+      if (!jc_pending[t])
+        fail($sformatf("justification control for trib %0d without a start", t));
+      cm = int'({odtu_jc_data[47:40], odtu_jc_data[39:34]});
+      cnd = int'({odtu_jc_data[20:16], odtu_jc_data[12:8]});
+      expected = jc_word(cm, cnd, previous_cm[t]);
+      if (odtu_jc_data != expected)
+        fail($sformatf("trib %0d justification control %012h, expected %012h (Cm %0d, previous %0d, CnD %0d)", t,
+                       odtu_jc_data, expected, cm, previous_cm[t], cnd));
+      if (jc_optional[t])
+        optional_jc_seen[t]++;
+      previous_cm[t] = cm;
+      announced_cm[t] = cm;
+      jc_pending[t] = 1'b0;
+      jc_cm[t] = cm;
+      jc_cnd[t] = cnd;
+      jc_arrived[t] = !jc_optional[t];
+      try_jc_value_check(t);
+    end
+    for (int i = 0; i < 8; i++) begin
+      if (jc_pending[i] && edge_index > jc_start_edge[i] + JC_WINDOW) begin
+        if (!jc_optional[i])
+          fail($sformatf("trib %0d: no justification control within %0d cycles of the start", i, JC_WINDOW));
+        jc_pending[i] = 1'b0;
+        optional_jc_missed[i]++;
+      end
+    end
+  endfunction
+
+  // test_mode takes the reset straight from the pin, without the two synchronizer stages
+  function automatic int ready_delay();
+    return test_mode ? 1 : 3;
+  endfunction
+
+  always @(negedge core_rst_n) begin
+    checker_reset();
+    driver_reset();
+    core_map = 10'h0;
+    released_edge = -1;
+  end
+
+  always @(posedge core_clk) begin
+    edge_index++;
+    if (monitor_on && !failed) begin
+      if (!core_rst_n) begin
+        if (odtu_ready)
+          fail("odtu_ready high during core reset");
+        if (odtu_rsp_valid || odtu_jc_valid)
+          fail("odtu outputs valid during core reset");
+        if (egr_out != '0)
+          fail($sformatf("egr_out %h during core reset", egr_out));
+        ready_checked = 1'b0;
+        egr_valid = 0;
+      end else begin
+        if (released_edge < 0)
+          released_edge = edge_index;
+        if (!ready_checked && odtu_ready) begin
+          if (edge_index - released_edge != ready_delay())
+            fail($sformatf("odtu_ready rose at edge %0d after core reset, expected edge %0d",
+                           edge_index - released_edge, ready_delay()));
+          ready_checked = 1'b1;
+        end
+        if (!ready_checked && edge_index - released_edge > ready_delay())
+          fail("odtu_ready still low after core reset");
+        if (egr_valid >= 2 && egr_out != egr_sample[1])
+          fail($sformatf("egr_out %h, expected %h", egr_out, egr_sample[1]));
+        egr_sample[1] = egr_sample[0];
+        egr_sample[0] = egr_in;
+        if (egr_valid < 2 && (odtu_ready || egr_valid > 0))
+          egr_valid++;
+        if (odtu_req_valid && odtu_ready)
+          accept_request();
+        check_response_port();
+        check_jc_port();
+      end
+    end
+  end
+
+  // sdh reset seen from the read side
+
+  always @(negedge sdh_rst_n) begin
+    if (monitor_on)
+      for (int t = 0; t < 8; t++)
+        schedule_restart(t, edge_index - 6, edge_index + 4, 1'b0);
+  end
+
+  // alarms
+
+  bit alarm_checks = 1'b1;
+  int alarm_lop_from = -1;
+  int alarm_lop_to = -1;
+  logic [31:0] alarm_mask = 32'hFFFF_FFFF;
+  logic [31:0] alarm_force_lop = 32'h0;
+  logic [31:0] lop_sticky_expected = 32'hFFFF_FFFF;
+  logic [31:0] ais_sticky_expected = 32'h0;
+  logic [31:0] last_lop = 32'h0;
+  logic [31:0] last_ais = 32'h0;
+  int last_alarm_frame = -1;
+  int sticky_clear_frame = 2;
+  int sticky_clear_again = -1;
+
+  function automatic void expected_alarms(int f, output logic [31:0] lop, output logic [31:0] ais);
+    lop = 32'h0;
+    ais = 32'h0;
+    for (int g = 0; g < 32; g++) begin
+      int value;
+      value = expected_state(f, g);
+      lop[g] = value == STATE_LOP || value == STATE_LOPC;
+      ais[g] = value == STATE_AIS || value == STATE_AISC;
+    end
+    if (f >= alarm_lop_from && f < alarm_lop_to) begin
+      lop = 32'hFFFF_FFFF;
+      ais = 32'h0;
+    end
+    lop = lop | alarm_force_lop;
+    ais = ais & ~alarm_force_lop;
+  endfunction
+
+  task automatic alarm_monitor();
+    logic [31:0] lop;
+    logic [31:0] ais;
+    logic [31:0] lop_read;
+    logic [31:0] ais_read;
+    logic [31:0] sticky;
+    wait_stream(0, 1, 0);
+    apb_expect(ADDR_LOP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AIS, 32'h0);
+    for (int f = 0; f < frames_to_run; f++) begin
+      wait_stream(f, ALARM_ROW, 0);
+      if (!alarm_checks)
+        continue;
+      expected_alarms(f, lop, ais);
+      apb_read(ADDR_LOP, lop_read);
+      apb_read(ADDR_AIS, ais_read);
+      last_lop = lop_read;
+      last_ais = ais_read;
+      last_alarm_frame = f;
+      if (((lop_read ^ lop) & alarm_mask) != 0 || ((ais_read ^ ais) & alarm_mask) != 0)
+        fail($sformatf("frame %0d alarms: LOP %08h AIS %08h, expected LOP %08h AIS %08h (mask %08h)", f, lop_read,
+                       ais_read, lop, ais, alarm_mask));
+      lop_sticky_expected |= lop;
+      ais_sticky_expected |= ais;
+      apb_read(ADDR_LOP_STICKY, sticky);
+      if (((sticky ^ lop_sticky_expected) & alarm_mask) != 0)
+        fail($sformatf("frame %0d: LOP_STICKY %08h, expected %08h", f, sticky, lop_sticky_expected));
+      apb_read(ADDR_AIS_STICKY, sticky);
+      if (((sticky ^ ais_sticky_expected) & alarm_mask) != 0)
+        fail($sformatf("frame %0d: AIS_STICKY %08h, expected %08h", f, sticky, ais_sticky_expected));
+      if (f == sticky_clear_frame || f == sticky_clear_again) begin
+        apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
+        apb_write(ADDR_AIS_STICKY, 32'hFFFF_FFFF);
+        lop_sticky_expected = lop;
+        ais_sticky_expected = ais;
+      end
+    end
+  endtask
+
+  // justification counters against the expected pointer values
+
+  task automatic check_justification_counters();
+    logic [31:0] value;
+    apb_write(ADDR_SNAP, 32'h1);
+    wait_status_clear(3);
+    for (int t = 0; t < 8; t++) begin
+      int g;
+      int positive;
+      int negative;
+      positive = 0;
+      negative = 0;
+      g = 16 * (t / 4) + (scenario_map[t / 4] ? 0 : t % 4);
+      if (mapped(t))
+        for (int f = 1; f < frames_to_run; f++) begin
+          int earlier;
+          int later;
+          earlier = int'(expected_line[(f - 1) * 32 + g][9:0]);
+          later = int'(expected_line[f * 32 + g][9:0]);
+          if (expected_state(f - 1, g) != STATE_NORM || expected_state(f, g) != STATE_NORM || service_at(f, t)[1])
+            continue;
+          if (later == (earlier + 1) % 783)
+            positive++;
+          else if (earlier == (later + 1) % 783)
+            negative++;
+        end
+      apb_read(ADDR_JUST + 12'(4 * t), value);
+      if (value != {16'(negative), 16'(positive)})
+        fail($sformatf("JUST_%0d reads %08h, expected %04h%04h", t, value, 16'(negative), 16'(positive)));
+    end
+  endtask
+
+  // test steps
+
+  int expected_trib_state;
+
+  function automatic bit all_active(int min_bytes);
+    for (int t = 0; t < 8; t++)
+      if (enabled_in(core_map, t) && (state[t] != ACTIVE || !aligned[t] || verified[t] < min_bytes))
+        return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic string trib_summary();
+    string text;
+    text = "";
+    for (int t = 0; t < 8; t++)
+      text = {text, $sformatf(" %0d:%s%s/%0d", t, state[t].name(), aligned[t] ? "" : "?", verified[t])};
+    return text;
+  endfunction
+
+  task automatic wait_all_active(int min_bytes);
+    logic [31:0] states;
+    logic [31:0] expected;
+    while (!all_active(min_bytes))
+      repeat (64) @(posedge core_clk);
+    expected = 32'h0;
+    for (int t = 0; t < 8; t++)
+      if (enabled_in(core_map, t))
+        expected[2 * t +: 2] = 2'd2;
+    apb_read(ADDR_TRIB_STATE, states);
+    if (states != expected)
+      fail($sformatf("TRIB_STATE %08h with every enabled trib active, expected %08h", states, expected));
+  endtask
+
+  task automatic change_map(logic [15:0] value);
+    logic [9:0] fields;
+    fields = map_fields(value);
+    for (int t = 0; t < 8; t++)
+      if (enabled_in(fields, t) != enabled_in(core_map, t) || ts_in(fields, t) != ts_in(core_map, t))
+        schedule_restart(t, edge_index, NEVER);
+    apb_write(ADDR_MAP, {16'h0, value});
+    wait_status_clear(0);
+    repeat (16) @(posedge core_clk);
+    core_map = fields;
+    for (int t = 0; t < 8; t++)
+      if (restart_active[t] && restart_to[t] == NEVER)
+        restart_to[t] = edge_index;
+  endtask
+
+  task automatic bring_up(int skew, bit write_map = 1'b1);
+    logic [31:0] value;
+    fork
+      begin
+        #95.3 presetn = 1'b1;
+      end
+      begin
+        #121.9 sdh_rst_n = 1'b1;
+      end
+      begin
+        #143.2 core_rst_n = 1'b1;
+      end
+    join
+    wait (odtu_ready);
+    apb_expect(ADDR_ID, ID_VALUE);
+    if (write_map) begin
+      apb_expect(ADDR_MAP, 32'h0);
+      change_map(scenario_map);
+      apb_expect(ADDR_MAP, {16'h0, scenario_map});
+    end
+    set_slot_owners(scenario_map);
+    #1000;
+    start_streams(skew);
+    schedule = SCHEDULE_REGULAR;
+    fork
+      alarm_monitor();
+    join_none
+  endtask
+
+  task automatic drain();
+    schedule = SCHEDULE_OFF;
+    flood_trib = -1;
+    repeat (LATENCY + JC_WINDOW + 4) @(posedge core_clk);
+    if (pending.size() != 0)
+      fail($sformatf("%0d answers outstanding", pending.size()));
+  endtask
+
+  task automatic finish_checks(logic [7:0] active_tribs, int min_bytes);
+    drain();
+    for (int t = 0; t < 8; t++)
+      if (active_tribs[t] && (state[t] != ACTIVE || !aligned[t] || verified[t] < min_bytes))
+        fail($sformatf("trib %0d not running at the end:%s", t, trib_summary()));
+  endtask
+
+  function automatic logic [7:0] enabled_mask();
+    logic [7:0] mask;
+    for (int t = 0; t < 8; t++)
+      mask[t] = enabled_in(core_map, t);
+    return mask;
+  endfunction
+
+  task automatic test_workload();
+    bring_up(0);
+    wait_all_active(4000);
+    repeat (SERVER_FRAME_CYCLES) @(posedge core_clk);
+    #1.0;
+    slot_index = 0;
+    saturated_from = edge_index + 1;
+    saturated_answers = 0;
+    schedule = SCHEDULE_SATURATED;
+    repeat (2000) @(posedge core_clk);
+    #1.0;
+    schedule = SCHEDULE_OFF;
+    saturated_to = edge_index + 1;
+    finish_checks(enabled_mask(), 2000);
+    check_justification_counters();
+    $display("FIGURE answer_rate_pct %0d", (saturated_answers * 100) / (saturated_to - saturated_from));
+    $display("FIGURE max_latency_cycles %0d", max_latency);
+  endtask
+
+  task automatic test_pointer(int skew);
+    logic [7:0] running;
+    bring_up(skew);
+    wait_stream(frames_to_run - 1, ALARM_ROW + 1, 0);
+    check_justification_counters();
+    running = 8'h0;
+    for (int t = 0; t < 8; t++)
+      running[t] = enabled_in(core_map, t) && service_at(frames_to_run - 1, t) == 2'b01 &&
+                   service_at(frames_to_run - 2, t) == 2'b01 && service_at(frames_to_run - 3, t) == 2'b01;
+    finish_checks(running, 500);
+    for (int t = 0; t < 8; t++)
+      if (enabled_in(core_map, t) && alignments[t] == 0)
+        fail($sformatf("trib %0d never carried data:%s", t, trib_summary()));
+  endtask
+
+  task automatic test_reset_sdh();
+    logic [31:0] states;
+    int reset_frame;
+    int restarts_before [8];
+    bring_up(300);
+    wait_all_active(3000);
+    reset_frame = stream_row[0] < 8 ? stream_frame_index[0] : stream_frame_index[0] + 1;
+    wait_stream(reset_frame, 8, 200);
+    for (int t = 0; t < 8; t++)
+      restarts_before[t] = restarts[t];
+    alarm_lop_from = reset_frame + 1;
+    alarm_lop_to = reset_frame + 3;
+    #3.1 sdh_rst_n = 1'b0;
+    lop_sticky_expected = 32'hFFFF_FFFF;
+    wait_status_set(2);
+    apb_write_refused(ADDR_SNAP, 32'h1, "while the sdh domain is in reset");
+    apb_read(ADDR_TRIB_STATE, states);
+    if (states != 32'h0)
+      fail($sformatf("TRIB_STATE %08h during sdh reset", states));
+    wait_stream(reset_frame, 8, ROW_WORDS - 2);
+    @(posedge sdh_clk);
+    #1.3 sdh_rst_n = 1'b1;
+    forced_trib = 1;
+    wait_status_clear(2);
+    wait_all_active(3000);
+    finish_checks(enabled_mask(), 3000);
+    for (int t = 0; t < 8; t++)
+      if (restarts[t] == restarts_before[t])
+        fail($sformatf("trib %0d did not restart after the sdh reset", t));
+  endtask
+
+  task automatic test_reset_core();
+    bring_up(0);
+    wait_all_active(3000);
+    repeat (5077) @(posedge core_clk);
+    #2.2 core_rst_n = 1'b0;
+    wait_status_set(1);
+    apb_write_refused(ADDR_MAP, {16'h0, scenario_map}, "while the core domain is in reset");
+    repeat (150) @(posedge core_clk);
+    first_ready_trib = 3;
+    first_ready_pending = 1'b1;
+    #3.3 core_rst_n = 1'b1;
+    wait (odtu_ready);
+    wait_status_clear(1);
+    change_map(scenario_map);
+    wait_all_active(3000);
+    finish_checks(enabled_mask(), 3000);
+  endtask
+
+  task automatic test_reset_apb();
+    logic [15:0] old_map;
+    logic [15:0] new_map;
+    logic [31:0] value;
+    bit error;
+    bit core_new;
+    bit sdh_new;
+    int presetn_frame;
+    longint observe_from;
+    old_map = scenario_map;
+    new_map = 16'h1F02;
+    bring_up(0);
+    wait_all_active(3000);
+    wait_stream(stream_frame_index[0], ALARM_ROW + 1, 0);
+    presetn_frame = stream_frame_index[0];
+    alarm_mask = 32'hFFF0_FFFF;
+    for (int t = 4; t < 8; t++)
+      schedule_restart(t, edge_index, NEVER);
+
+    apb_take();
+    apb_transfer_locked(1'b1, ADDR_MAP, {16'h0, new_map}, 4'hF, value, error);
+    if (error)
+      fail("MAP write refused before presetn");
+    #3.0 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #2.0 presetn = 1'b1;
+    apb_allowed_waits = 6;
+    apb_transfer_locked(1'b0, ADDR_MAP, 32'h0, 4'h0, value, error);
+    apb_allowed_waits = 0;
+    if (error || value != 32'h0)
+      fail($sformatf("first access after presetn: MAP %08h, PSLVERR %0d, expected 0", value, error));
+    apb_give();
+    lop_sticky_expected = last_lop;
+    ais_sticky_expected = last_ais;
+    wait_status_clear(0);
+
+    repeat (300) @(posedge core_clk);
+    observe_from = edge_index;
+    for (int t = 4; t < 8; t++) begin
+      optional_jc_seen[t] = 0;
+      optional_jc_missed[t] = 0;
+    end
+    while (optional_jc_seen[5] + optional_jc_missed[5] == 0 || optional_jc_seen[6] + optional_jc_missed[6] == 0 ||
+           optional_jc_seen[7] + optional_jc_missed[7] == 0 || last_alarm_frame <= presetn_frame)
+      repeat (64) @(posedge core_clk);
+    core_new = optional_jc_missed[5] > 0;
+    for (int t = 5; t < 8; t++)
+      if ((optional_jc_missed[t] > 0) != core_new || (optional_jc_seen[t] > 0) == core_new)
+        fail($sformatf("core map after presetn is a mix: trib %0d starts answered %0d, unanswered %0d", t,
+                       optional_jc_seen[t], optional_jc_missed[t]));
+    sdh_new = last_lop[17];
+    if (last_lop[19:17] != {3{sdh_new}})
+      fail($sformatf("sdh map after presetn is a mix: LOP %08h", last_lop));
+    if (core_new != sdh_new)
+      fail($sformatf("after presetn the core has the %s map and the sdh domain the %s map", core_new ? "new" : "old",
+                     sdh_new ? "new" : "old"));
+    $display("presetn during the map transfer left the %s map", core_new ? "new" : "old");
+
+    if (core_new) begin
+      core_map = map_fields(new_map);
+      alarm_force_lop = 32'h000E_0000;
+      for (int t = 4; t < 8; t++)
+        restart_to[t] = edge_index;
+    end else begin
+      for (int t = 4; t < 8; t++) begin
+        if (restart_done[t])
+          fail($sformatf("trib %0d restarted although the old map stayed", t));
+        restart_active[t] = 1'b0;
+      end
+    end
+    alarm_mask = 32'hFFFF_FFFF;
+    repeat (SERVER_FRAME_CYCLES / 2) @(posedge core_clk);
+    finish_checks(core_new ? 8'h0F : 8'hFF, 2000);
+    apb_expect(ADDR_MAP, 32'h0);
+  endtask
+
+  task automatic test_back_to_back();
+    schedule = SCHEDULE_BURST;
+    bring_up(5);
+    schedule = SCHEDULE_BURST;
+    wait_all_active(4000);
+    repeat (SERVER_FRAME_CYCLES) @(posedge core_clk);
+    finish_checks(enabled_mask(), 4000);
+  endtask
+
+  task automatic test_underflow_overflow();
+    logic [31:0] states;
+    bring_up(0);
+    wait_all_active(3000);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0);
+
+    @(negedge core_clk);
+    flood_trib = 2;
+    muted[6] = 1'b1;
+    repeat (400) @(negedge core_clk);
+    flood_trib = -1;
+    repeat (LATENCY + 2) @(posedge core_clk);
+    if (faults[2] != 1 || !underflow_seen[2])
+      fail($sformatf("trib 2 did not underflow:%s", trib_summary()));
+    apb_read(ADDR_TRIB_STATE, states);
+    if (states[5:4] != 2'd3)
+      fail($sformatf("TRIB_STATE %08h while trib 2 is in fault", states));
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_0004);
+
+    repeat (2400) @(negedge core_clk);
+    muted[6] = 1'b0;
+    repeat (200) @(posedge core_clk);
+    if (faults[6] != 1 || !overflow_seen[6])
+      fail($sformatf("trib 6 did not overflow:%s", trib_summary()));
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4004);
+    apb_write(ADDR_TRIB_FAULT, 32'hFFFF_FFFF, 4'b0001);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
+    apb_write(ADDR_TRIB_FAULT, 32'h0000_0000);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
+    apb_write(ADDR_TRIB_FAULT, 32'h0000_BFFF);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
+    apb_write(ADDR_TRIB_FAULT, 32'h0000_4000, 4'b0010);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0);
+
+    wait_all_active(3000);
+    finish_checks(enabled_mask(), 3000);
+    for (int t = 0; t < 8; t++)
+      if (faults[t] != (t == 2 || t == 6 ? 1 : 0))
+        fail($sformatf("trib %0d: %0d faults", t, faults[t]));
+  endtask
+
+  task automatic test_registers();
+    logic [11:0] unmapped [$];
+    logic [11:0] read_only [$];
+    logic [31:0] value;
+    logic [31:0] saved;
+    bit error;
+    unmapped = '{12'h028, 12'h02C, 12'h030, 12'h03C, 12'h060, 12'h07C, 12'h100, 12'h800, 12'hFFC};
+    read_only = '{ADDR_ID, ADDR_STATUS, ADDR_LOP, ADDR_AIS, ADDR_TRIB_STATE, ADDR_JUST, ADDR_JUST + 12'h1C};
+    sticky_clear_frame = -1;
+    bring_up(9, 1'b0);
+    schedule = SCHEDULE_OFF;
+
+    apb_expect(ADDR_STATUS, 32'h0);
+    apb_expect(ADDR_MAP, 32'h0);
+    apb_expect(ADDR_LOP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AIS, 32'h0);
+    apb_expect(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AIS_STICKY, 32'h0);
+    apb_expect(ADDR_TRIB_STATE, 32'h0);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0);
+    for (int t = 0; t < 8; t++)
+      apb_expect(ADDR_JUST + 12'(4 * t), 32'h0);
+
+    foreach (unmapped[i]) begin
+      apb_transfer(1'b0, unmapped[i], 32'h0, 4'h0, value, error);
+      if (!error || value != 32'h0)
+        fail($sformatf("read of unmapped %03h: %08h, PSLVERR %0d", unmapped[i], value, error));
+      apb_write_refused(unmapped[i], 32'hFFFF_FFFF, "to an unmapped address");
+    end
+    foreach (read_only[i]) begin
+      apb_read(read_only[i], saved);
+      apb_write(read_only[i], ~saved);
+      apb_expect(read_only[i], saved);
+    end
+    apb_expect(ADDR_SNAP, 32'h0);
+    apb_expect(ADDR_ID | 12'h003, ID_VALUE);
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    apb_write(ADDR_MAP, 32'hFFFF_FF03, 4'b0001);
+    apb_expect(ADDR_STATUS, 32'h1, 32'h1);
+    apb_write_refused(ADDR_MAP, 32'h0000_FF00, "while a map transfer is busy");
+    wait_status_clear(0);
+    apb_expect(ADDR_MAP, 32'h0000_0003);
+    apb_write(ADDR_MAP, 32'h0000_FF00, 4'b0010);
+    wait_status_clear(0);
+    apb_expect(ADDR_MAP, 32'h0000_FF03);
+    apb_write(ADDR_MAP, 32'hFFFF_00FC, 4'b0001);
+    wait_status_clear(0);
+    apb_expect(ADDR_MAP, 32'h0000_FF00);
+    repeat (16) @(posedge core_clk);
+    core_map = map_fields(16'hFF00);
+    schedule = SCHEDULE_REGULAR;
+
+    wait_stream(2, ALARM_ROW + 2, 0);
+    apb_expect(ADDR_LOP, 32'h0);
+    apb_expect(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
+    apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF, 4'b0010);
+    apb_expect(ADDR_LOP_STICKY, 32'hFFFF_00FF);
+    apb_write(ADDR_LOP_STICKY, 32'h0000_F0FF);
+    apb_expect(ADDR_LOP_STICKY, 32'hFFFF_0000);
+    apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF, 4'b0000);
+    apb_expect(ADDR_LOP_STICKY, 32'hFFFF_0000);
+    apb_write(ADDR_LOP_STICKY, 32'hFFFF_0000, 4'b1100);
+    apb_expect(ADDR_LOP_STICKY, 32'h0);
+    lop_sticky_expected = 32'h0;
+    apb_write(ADDR_AIS_STICKY, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AIS_STICKY, 32'h0);
+
+    apb_write(ADDR_SNAP, 32'h1);
+    apb_expect(ADDR_STATUS, 32'h8, 32'h8);
+    apb_write_refused(ADDR_SNAP, 32'h1, "while a snapshot is busy");
+    wait_status_clear(3);
+    for (int t = 0; t < 8; t++)
+      apb_expect(ADDR_JUST + 12'(4 * t), 32'h0);
+
+    alarm_checks = 1'b0;
+    #2.2 core_rst_n = 1'b0;
+    wait_status_set(1);
+    apb_expect(ADDR_STATUS, 32'h2, 32'h7);
+    apb_write_refused(ADDR_MAP, 32'h0000_0F00, "while the core domain is in reset");
+    apb_expect(ADDR_MAP, 32'h0000_FF00);
+    #3.3 core_rst_n = 1'b1;
+    wait_status_clear(1);
+    apb_expect(ADDR_TRIB_STATE, 32'h0);
+    change_map(16'hFF00);
+
+    #1.7 sdh_rst_n = 1'b0;
+    wait_status_set(2);
+    apb_expect(ADDR_STATUS, 32'h4, 32'h7);
+    apb_write_refused(ADDR_SNAP, 32'h1, "while the sdh domain is in reset");
+    apb_expect(ADDR_LOP, 32'hFFFF_FFFF);
+    apb_expect(ADDR_AIS, 32'h0);
+    apb_write(ADDR_MAP, 32'h0000_FF00);
+    wait_status_clear(0);
+    #4.9 sdh_rst_n = 1'b1;
+    wait_status_clear(2);
+    apb_expect(ADDR_STATUS, 32'h0);
+
+    test_mode = 1'b1;
+    #2.6 core_rst_n = 1'b0;
+    repeat (4) @(posedge core_clk);
+    #3.1 core_rst_n = 1'b1;
+    wait (odtu_ready);
+    repeat (4) @(posedge core_clk);
+    test_mode = 1'b0;
+    finish_checks(8'h0, 0);
+  endtask
+
+  task automatic test_map_change();
+    int alignments_before [8];
+    int restarts_before [8];
+    bring_up(0);
+    wait_all_active(3000);
+    for (int t = 0; t < 8; t++) begin
+      alignments_before[t] = alignments[t];
+      restarts_before[t] = restarts[t];
+    end
+    change_map(16'hDB00);
+    repeat (5000) @(posedge core_clk);
+    for (int t = 0; t < 8; t++)
+      if ((t == 2 || t == 5) && restarts[t] == restarts_before[t])
+        fail($sformatf("trib %0d kept running after it was disabled", t));
+    change_map(16'hFF00);
+    wait_all_active(3000);
+    finish_checks(enabled_mask(), 3000);
+    for (int t = 0; t < 8; t++)
+      if (t != 2 && t != 5 && (alignments[t] != alignments_before[t] || restarts[t] != restarts_before[t]))
+        fail($sformatf("trib %0d was disturbed by a map change of other tribs:%s", t, trib_summary()));
+  endtask
+
+  // run selection
+
+  initial begin
+    string scenario;
+    int frame_limit;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    case (test_name)
+      "pointer_just": scenario = "just";
+      "pointer_alarm": scenario = "alarm";
+      "vc16c": scenario = "vc16c";
+      "reset_sdh", "reset_core", "reset_apb": scenario = "reset";
+      default: scenario = "steady";
+    endcase
+    load_scenario(scenario);
+    frames_to_run = frames;
+
+    // stop one frame after the last pointer event to save run time
+    if (test_name == "pointer_alarm" && frames_to_run > 24)
+      frames_to_run = 24;
+    if (test_name == "vc16c" && frames_to_run > 12)
+      frames_to_run = 12;
+    mapper_reset();
+    checker_reset();
+    driver_reset();
+    for (int t = 0; t < 8; t++) begin
+      muted[t] = 1'b0;
+      verified[t] = 0;
+      verified_total[t] = 0;
+      alignments[t] = 0;
+      restarts[t] = 0;
+      faults[t] = 0;
+    end
+
+    frame_limit = frames_to_run + 1;
+    fork
+      begin
+        #(frame_limit * 125_000.0);
+        fail($sformatf("watchdog after %0d frames:%s", frame_limit, trib_summary()));
+      end
+    join_none
+
+    repeat (4) @(posedge core_clk);
+    monitor_on = 1'b1;
+
+    case (test_name)
+      "workload": test_workload();
+      "pointer_just": test_pointer(2);
+      "pointer_alarm": test_pointer(0);
+      "vc16c": test_pointer(1);
+      "reset_sdh": test_reset_sdh();
+      "reset_core": test_reset_core();
+      "reset_apb": test_reset_apb();
+      "back_to_back": test_back_to_back();
+      "underflow_overflow": test_underflow_overflow();
+      "registers": test_registers();
+      "map_change": test_map_change();
+      default: fail({"unknown test ", test_name});
+    endcase
+
+    $display("FIGURE cycles %0d", edge_index);
+    $display("answers %0d, accepted %0d, stream bytes checked%s", answers, accepted, verified_summary());
+    if (!failed)
+      $display("BENCH PASS");
+    $finish;
+  end
+
+  function automatic string verified_summary();
+    string text;
+    text = "";
+    for (int t = 0; t < 8; t++)
+      text = {text, $sformatf(" %0d", verified_total[t])};
+    return text;
+  endfunction
+
+endmodule
