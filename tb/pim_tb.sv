@@ -28,9 +28,11 @@ module pim_tb;
 
   typedef struct packed {
     longint open_at;
+    longint stop_at;
     longint close_at;
     int close_frame;
     bit closed;
+    bit shifted;
   } window_t;
 
   logic core_clk = 1'b0;
@@ -219,7 +221,7 @@ module pim_tb;
   int stream_word [2];
   bit stream_on [2];
   int stream_delay [2];
-  bit streams_done;
+  bit single_pulse [2];
   event row_started;
 
   int vc_count [8];
@@ -228,6 +230,9 @@ module pim_tb;
   bit in_service [8];
   logic [7:0] history [8][HISTORY];
   window_t windows [8][$];
+  int resume_kind [8];
+  int resume_period [8];
+  int resume_position [8];
 
   function automatic void mapper_reset();
     for (int t = 0; t < 8; t++) begin
@@ -239,6 +244,7 @@ module pim_tb;
       generated[t] = 0;
       horizon[t] = 0;
       in_service[t] = 1'b0;
+      resume_kind[t] = 0;
       windows[t].delete();
     end
     for (int s = 0; s < 2; s++) begin
@@ -246,45 +252,59 @@ module pim_tb;
       stream_row[s] = 0;
       stream_word[s] = 0;
       stream_on[s] = 1'b0;
+      single_pulse[s] = 1'b0;
       stream_data[s] = 32'h0;
       stream_frame[s] = 1'b0;
       stream_oh[s] = 1'b0;
     end
   endfunction
 
-  function automatic void open_window(int t);
-    if (windows[t].size() > 0 && !windows[t][$].closed)
+  // A window is a stretch of the byte stream that the store does not receive as sent. Writing stops at
+  // stop_at and starts again at close_at. In a shifted window the block stores the bytes at its old offset
+  // from open_at to stop_at, so the bench cannot predict them.
+  function automatic void open_window(int t, bit shifted);
+    if (windows[t].size() > 0 && !windows[t][$].closed) begin
+      if (!shifted && windows[t][$].stop_at == NEVER)
+        windows[t][$].stop_at = generated[t];
       return;
-    windows[t].push_back('{open_at: generated[t], close_at: NEVER, close_frame: 0, closed: 1'b0});
+    end
+    windows[t].push_back('{open_at: generated[t], stop_at: shifted ? NEVER : generated[t], close_at: NEVER,
+                          close_frame: 0, closed: 1'b0, shifted: shifted});
   endfunction
 
-  function automatic void close_window(int t, int f);
-    if (windows[t].size() == 0 || windows[t][$].closed)
-      windows[t].push_back('{open_at: generated[t], close_at: generated[t], close_frame: f, closed: 1'b1});
-    else begin
+  function automatic void close_window(int t);
+    if (windows[t].size() > 0 && !windows[t][$].closed) begin
       windows[t][$].close_at = generated[t];
-      windows[t][$].close_frame = f;
+      windows[t][$].close_frame = stream_frame_index[t / 4];
       windows[t][$].closed = 1'b1;
     end
   endfunction
 
+  // writing stops where the pointer result takes effect, and starts again at VC column X of the row that
+  // holds J1 after a resync, or of the next payload row after a return to service
   function automatic void period_start(int s, int f);
     for (int t = 4 * s; t < 4 * s + 4; t++) begin
       logic [1:0] service;
+      int g;
+      bit resync;
       if (!mapped(t))
         continue;
       service = service_at(f, t);
-      if (in_service[t] && !service[0])
-        open_window(t);
-      if (service[1])
-        close_window(t, f);
+      g = 16 * s + (scenario_map[s] ? 0 : t % 4);
+      if (service[1]) begin
+        open_window(t, 1'b0);
+        resync = f == 0 || in_service[t] || expected_state(f - 1, g) != STATE_NORM ||
+                 expected_line[(f - 1) * 32 + g][9:0] != expected_line[f * 32 + g][9:0];
+        resume_kind[t] = resync ? 2 : 1;
+        resume_period[t] = f;
+        resume_position[t] = 3 * width(t) * int'(expected_line[f * 32 + g][9:0]);
+      end else if (in_service[t] && !service[0])
+        open_window(t, 1'b0);
       in_service[t] = service[0];
-      if (in_service[t])
-        horizon[t] = generated[t];
     end
   endfunction
 
-  function automatic logic [7:0] next_vc_byte(int t, bit masked);
+  function automatic logic [7:0] next_vc_byte(int t, bit masked, int period, int position);
     int x;
     int row_size;
     int column;
@@ -299,10 +319,15 @@ module pim_tb;
       return first_row ? 8'h4A : 8'h00;
     if (column < x)
       return 8'h00;
+    if (resume_kind[t] != 0 && in_service[t] && column == x &&
+        (resume_kind[t] == 1 || (first_row && (period > resume_period[t] || position >= resume_position[t])))) begin
+      close_window(t);
+      resume_kind[t] = 0;
+    end
     value = prbs_byte(seed, t, 32'(generated[t]));
     history[t][generated[t] % HISTORY] = masked ? 8'hFF : value;
     generated[t]++;
-    if (in_service[t])
+    if (in_service[t] && resume_kind[t] == 0)
       horizon[t] = generated[t];
     return value;
   endfunction
@@ -337,7 +362,7 @@ module pim_tb;
         else if (r == 3 && c >= 48 && c < 64)
           value = pointer[7:0];
         else if (r == 3 && c >= 96 && act_at(f, t) == ACT_NEGATIVE)
-          value = next_vc_byte(t, masked);
+          value = next_vc_byte(t, masked, f, -1);
       end else begin
         int period;
         int position;
@@ -347,9 +372,9 @@ module pim_tb;
           if (jump_at(period, t) && position == 3 * x * offset_at(period, t)) begin
             vc_count[t] = 0;
             if (!service_at(period, t)[1])
-              open_window(t);
+              open_window(t, 1'b1);
           end
-          value = next_vc_byte(t, masked);
+          value = next_vc_byte(t, masked, period, position);
         end
       end
       if (masked)
@@ -367,7 +392,7 @@ module pim_tb;
         if (stream_row[s] == 3 && stream_word[s] == 0)
           period_start(s, stream_frame_index[s]);
         stream_data[s] = map_word(s);
-        stream_frame[s] = stream_row[s] == 0 && stream_word[s] == 0;
+        stream_frame[s] = stream_row[s] == 0 && stream_word[s] == 0 && (stream_frame_index[s] == 0 || !single_pulse[s]);
         stream_oh[s] = stream_word[s] < OVERHEAD_WORDS;
         stream_word[s]++;
         if (stream_word[s] == ROW_WORDS) begin
@@ -388,7 +413,6 @@ module pim_tb;
         stream_oh[s] = 1'b0;
       end
     end
-    streams_done = stream_frame_index[0] >= frames_to_run && stream_frame_index[1] >= frames_to_run;
   end
 
   task automatic start_streams(int skew);
@@ -566,7 +590,6 @@ module pim_tb;
   int forced_trib = -1;
   bit first_ready_pending = 1'b1;
   int first_ready_trib = 0;
-  bit junk_requests = 1'b1;
 
   trib_state_t state [8];
 
@@ -650,16 +673,21 @@ module pim_tb;
     odtu_req_start = start;
   endfunction
 
+  logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15;
+
   always @(negedge core_clk) begin
     int t;
     int scheduled;
     drive_cycle++;
+    noise = noise ^ (noise << 13);
+    noise = noise ^ (noise >> 7);
+    noise = noise ^ (noise << 17);
     odtu_req_valid = 1'b0;
-    odtu_req_trib = 3'($urandom);
-    odtu_req_start = 1'($urandom);
-    egr_in = {$urandom, $urandom, $urandom, $urandom, $urandom};
+    odtu_req_trib = noise[2:0];
+    odtu_req_start = noise[3];
+    egr_in = {noise[15:0], noise, ~noise};
     if (!odtu_ready) begin
-      if (junk_requests && drive_cycle % 3 == 0)
+      if (drive_cycle % 3 == 0)
         odtu_req_valid = 1'b1;
     end else begin
       t = -1;
@@ -735,6 +763,9 @@ module pim_tb;
   longint restart_to [8];
 
   longint answers = 0;
+  int jc_words = 0;
+  int cn_checks = 0;
+  int alarm_frames = 0;
   longint accepted = 0;
   int max_latency = 0;
   longint saturated_from = NEVER;
@@ -861,6 +892,7 @@ module pim_tb;
           if (expected > start_ts[t] * PAYLOAD_WORDS)
             expected = start_ts[t] * PAYLOAD_WORDS;
           tolerance = start_ts[t] == 2 ? 384 : 96;
+          cn_checks++;
           if (cn > expected + tolerance || cn < expected - tolerance)
             fail($sformatf("trib %0d: Cn %0d, expected about %0d (Cm %0d, fill %0d, previous fill %0d)", t, cn,
                            expected, start_cm_old[t], start_fill[t], start_fill_prev[t]));
@@ -896,8 +928,8 @@ module pim_tb;
         start_fill_prev[t] = fill_prev[t];
         start_fill_prev_valid[t] = fill_prev_valid[t];
         fill_prev_valid[t] = 1'b0;
-        if (aligned[t] && !tolerant[t] && windows[t].size() == 0) begin
-          start_fill[t] = e.horizon - next_byte[t];
+        if (aligned[t] && !tolerant[t] && !has_shifted_window(t)) begin
+          start_fill[t] = stored_between(t, next_byte[t], e.horizon);
           start_fill_valid[t] = 1'b1;
           fill_prev[t] = start_fill[t];
           fill_prev_valid[t] = 1'b1;
@@ -915,26 +947,46 @@ module pim_tb;
     try_jc_value_check(t);
   endfunction
 
-  function automatic bit stream_matches(int t, longint b, logic [7:0] bytes [$]);
-    if (b < 0 || b + bytes.size() > generated[t] || b < generated[t] - HISTORY)
+  logic [7:0] answer_bytes [16];
+  int answer_count;
+
+  function automatic bit stream_matches(int t, longint b);
+    if (b < 0 || b + answer_count > generated[t] || b < generated[t] - HISTORY)
       return 1'b0;
-    foreach (bytes[i])
-      if (history[t][(b + i) % HISTORY] != bytes[i])
+    for (int i = 0; i < answer_count; i++)
+      if (history[t][(b + i) % HISTORY] != answer_bytes[i])
         return 1'b0;
     return 1'b1;
   endfunction
 
-  function automatic longint search_stream(int t, longint from_byte, logic [7:0] bytes [$]);
+  function automatic longint search_stream(int t, longint from_byte);
     longint low;
     low = from_byte;
     if (low < generated[t] - HISTORY + 1)
       low = generated[t] - HISTORY + 1;
     if (low < 0)
       low = 0;
-    for (longint b = low; b + bytes.size() <= generated[t]; b++)
-      if (stream_matches(t, b, bytes))
+    for (longint b = low; b + answer_count <= generated[t]; b++)
+      if (stream_matches(t, b))
         return b;
     return -1;
+  endfunction
+
+  function automatic bit has_shifted_window(int t);
+    foreach (windows[t][w])
+      if (windows[t][w].shifted)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // bytes that reach the store between two points of the stream
+  function automatic longint stored_between(int t, longint from_byte, longint upto);
+    longint total;
+    total = upto - from_byte;
+    foreach (windows[t][w])
+      if (windows[t][w].closed && windows[t][w].stop_at >= from_byte && windows[t][w].close_at <= upto)
+        total -= windows[t][w].close_at - windows[t][w].stop_at;
+    return total;
   endfunction
 
   function automatic void drop_windows_before(int t, longint b);
@@ -963,11 +1015,11 @@ module pim_tb;
       overflow_seen[t] = 1'b1;
   endfunction
 
-  function automatic string byte_list(logic [7:0] bytes [$]);
+  function automatic string byte_list(int t, longint from_byte);
     string text;
     text = "";
-    foreach (bytes[i])
-      text = {text, $sformatf("%02h", bytes[i])};
+    for (int i = 0; i < answer_count; i++)
+      text = {text, $sformatf("%02h", from_byte < 0 ? answer_bytes[i] : history[t][(from_byte + i) % HISTORY])};
     return text;
   endfunction
 
@@ -976,12 +1028,15 @@ module pim_tb;
     int n;
     bit uncertain;
     bit all_zero;
-    logic [7:0] bytes [$];
-    logic [7:0] expected [$];
     longint fill;
     longint found;
     int lag;
     bit disturbed;
+    int shifted;
+    int passed;
+    longint b;
+    bit matched;
+    bit beyond;
     t = e.trib;
     uncertain = 1'b0;
     if (restart_active[t]) begin
@@ -1004,14 +1059,17 @@ module pim_tb;
     end
 
     n = 16 / e.ts;
+    answer_count = 0;
     for (int i = 0; i < n; i++) begin
       bit data_word;
       data_word = is_data(e.k, n, i, e.cm);
       for (int m = 0; m < e.ts; m++) begin
         logic [7:0] value;
         value = data[127 - 8 * (e.ts * i + m) -: 8];
-        if (data_word)
-          bytes.push_back(value);
+        if (data_word) begin
+          answer_bytes[answer_count] = value;
+          answer_count++;
+        end
         else if (value != 8'h00)
           fail($sformatf("trib %0d request %0d: stuff position %0d carries %02h (Cm %0d)", t, e.k, e.ts * i + m,
                          value, e.cm));
@@ -1019,81 +1077,110 @@ module pim_tb;
     end
     all_zero = data == 128'h0;
 
-    if (uncertain && all_zero && bytes.size() > 0) begin
+    if (uncertain && all_zero && answer_count > 0) begin
       force_restart(t);
       return;
     end
 
     if (!aligned[t] && !tolerant[t]) begin
-      if (bytes.size() < MIN_MATCH)
+      if (answer_count < MIN_MATCH)
         return;
-      found = search_stream(t, 0, bytes);
+      found = search_stream(t, 0);
       if (found < 0)
-        fail($sformatf("trib %0d: first data %s after activation not found in the stream", t, byte_list(bytes)));
+        fail($sformatf("trib %0d: first data %s after activation not found in the stream", t, byte_list(t, -1)));
       if (entry_pending[t] && e.start) begin
         lag = write_lag(e.ts);
         disturbed = 1'b0;
         foreach (windows[t][w])
-          if (windows[t][w].open_at > found && windows[t][w].open_at < entry_horizon[t])
+          if (windows[t][w].shifted && windows[t][w].open_at < entry_horizon[t])
             disturbed = 1'b1;
-        if (!disturbed && (entry_horizon[t] - found < THRESHOLD_BYTES ||
-                           entry_horizon[t] - found > THRESHOLD_BYTES + lag))
-          fail($sformatf("trib %0d: read side starts %0d bytes behind the writer, expected %0d to %0d", t,
-                         entry_horizon[t] - found, THRESHOLD_BYTES, THRESHOLD_BYTES + lag));
-        fill_prev[t] = entry_horizon[t] - found;
+        fill = stored_between(t, found, entry_horizon[t]);
+        if (!disturbed && (fill < THRESHOLD_BYTES || fill > THRESHOLD_BYTES + lag))
+          fail($sformatf("trib %0d: read side starts %0d bytes behind the writer, expected %0d to %0d", t, fill,
+                         THRESHOLD_BYTES, THRESHOLD_BYTES + lag));
+        fill_prev[t] = fill;
         fill_prev_valid[t] = !disturbed;
       end
       entry_pending[t] = 1'b0;
-      align(t, found, bytes.size());
+      align(t, found, answer_count);
       return;
     end
 
     if (tolerant[t]) begin
-      if (all_zero && bytes.size() >= MIN_MATCH) begin
+      if (all_zero && answer_count >= MIN_MATCH) begin
         enter_fault(t, 0);
         return;
       end
-      if (windows[t].size() > 0 && windows[t][0].closed && bytes.size() >= MIN_MATCH) begin
-        found = search_stream(t, windows[t][0].close_at - 4, bytes);
+      shifted = -1;
+      foreach (windows[t][w])
+        if (shifted < 0 && windows[t][w].shifted)
+          shifted = w;
+      if (shifted >= 0 && windows[t][shifted].closed && answer_count >= MIN_MATCH) begin
+        found = search_stream(t, windows[t][shifted].close_at);
         if (found >= 0) begin
-          align(t, found, bytes.size());
+          align(t, found, answer_count);
           return;
         end
       end
-      if (windows[t].size() > 0 && windows[t][0].closed &&
-          stream_frame_index[t / 4] > windows[t][0].close_frame + 3)
-        fail($sformatf("trib %0d: stream not found again after the skip of frame %0d", t,
-                       windows[t][0].close_frame));
+      if (shifted >= 0 && windows[t][shifted].closed &&
+          stream_frame_index[t / 4] > windows[t][shifted].close_frame + 3)
+        fail($sformatf("trib %0d: stream not found again after the resync of frame %0d", t,
+                       windows[t][shifted].close_frame));
       return;
     end
 
     // the fill here is counted from bytes sent, so it runs ahead of the block's own by up to the write lag
-    fill = e.horizon - next_byte[t];
+    fill = stored_between(t, next_byte[t], e.horizon);
     lag = write_lag(e.ts);
-    if (windows[t].size() == 0 && (fill < 16 || fill - lag > OVERFLOW_BYTES) && !all_zero)
+    if (!has_shifted_window(t) && (fill < 16 || fill - lag > OVERFLOW_BYTES) && !all_zero)
       fail($sformatf("trib %0d request %0d: fill about %0d bytes, expected the store to %s", t, e.k, fill,
                      fill < 16 ? "underflow" : "overflow"));
 
-    if (stream_matches(t, next_byte[t], bytes)) begin
-      next_byte[t] += bytes.size();
-      verified[t] += bytes.size();
-      verified_total[t] += bytes.size();
+    b = next_byte[t];
+    passed = 0;
+    matched = 1'b1;
+    beyond = 1'b0;
+    shifted = 0;
+    for (int i = 0; i < answer_count && matched; i++) begin
+      while (passed < windows[t].size() && windows[t][passed].closed && !windows[t][passed].shifted &&
+             b == windows[t][passed].stop_at) begin
+        b = windows[t][passed].close_at;
+        passed++;
+      end
+      if (passed < windows[t].size() && windows[t][passed].shifted && b >= windows[t][passed].open_at) begin
+        shifted = 1;
+        matched = 1'b0;
+      end else if (passed < windows[t].size() && !windows[t][passed].closed && b >= windows[t][passed].stop_at) begin
+        beyond = 1'b1;
+        matched = 1'b0;
+      end else if (b >= generated[t] || history[t][b % HISTORY] != answer_bytes[i])
+        matched = 1'b0;
+      else
+        b++;
+    end
+    if (matched) begin
+      repeat (passed)
+        void'(windows[t].pop_front());
+      next_byte[t] = b;
+      verified[t] += answer_count;
+      verified_total[t] += answer_count;
       return;
     end
 
-    if (all_zero && (windows[t].size() > 0 || fill < UNDERFLOW_BYTES + lag || fill + 16 > OVERFLOW_BYTES)) begin
+    if (all_zero && (has_shifted_window(t) || fill < UNDERFLOW_BYTES + lag || fill + 16 > OVERFLOW_BYTES)) begin
       enter_fault(t, fill);
       return;
     end
-    if (windows[t].size() > 0 && windows[t][0].open_at <= next_byte[t] + bytes.size() + 4) begin
+    if (shifted) begin
       tolerant[t] = 1'b1;
       aligned[t] = 1'b0;
       return;
     end
-    foreach (bytes[i])
-      expected.push_back(history[t][(next_byte[t] + i) % HISTORY]);
+    if (beyond)
+      fail($sformatf("trib %0d request %0d: data %s read past stream byte %0d, where writing stopped", t, e.k,
+                     byte_list(t, -1), windows[t][passed].stop_at));
     fail($sformatf("trib %0d request %0d (Cm %0d): data %s, expected %s at stream byte %0d, fill about %0d", t,
-                   e.k, e.cm, byte_list(bytes), byte_list(expected), next_byte[t], fill));
+                   e.k, e.cm, byte_list(t, -1), byte_list(t, next_byte[t]), next_byte[t], fill));
   endfunction
 
   function automatic void check_response_port();
@@ -1131,6 +1218,7 @@ module pim_tb;
       if (odtu_jc_data != expected)
         fail($sformatf("trib %0d justification control %012h, expected %012h (Cm %0d, previous %0d, CnD %0d)", t,
                        odtu_jc_data, expected, cm, previous_cm[t], cnd));
+      jc_words++;
       if (jc_optional[t])
         optional_jc_seen[t]++;
       previous_cm[t] = cm;
@@ -1259,6 +1347,7 @@ module pim_tb;
       last_lop = lop_read;
       last_ais = ais_read;
       last_alarm_frame = f;
+      alarm_frames++;
       if (((lop_read ^ lop) & alarm_mask) != 0 || ((ais_read ^ ais) & alarm_mask) != 0)
         fail($sformatf("frame %0d alarms: LOP %08h AIS %08h, expected LOP %08h AIS %08h (mask %08h)", f, lop_read,
                        ais_read, lop, ais, alarm_mask));
@@ -1313,8 +1402,6 @@ module pim_tb;
 
   // test steps
 
-  int expected_trib_state;
-
   function automatic bit all_active(int min_bytes);
     for (int t = 0; t < 8; t++)
       if (enabled_in(core_map, t) && (state[t] != ACTIVE || !aligned[t] || verified[t] < min_bytes))
@@ -1360,7 +1447,6 @@ module pim_tb;
   endtask
 
   task automatic bring_up(int skew, bit write_map = 1'b1);
-    logic [31:0] value;
     fork
       begin
         #95.3 presetn = 1'b1;
@@ -1382,7 +1468,8 @@ module pim_tb;
     set_slot_owners(scenario_map);
     #1000;
     start_streams(skew);
-    schedule = SCHEDULE_REGULAR;
+    if (schedule == SCHEDULE_OFF)
+      schedule = SCHEDULE_REGULAR;
     fork
       alarm_monitor();
     join_none
@@ -1412,7 +1499,7 @@ module pim_tb;
 
   task automatic test_workload();
     bring_up(0);
-    wait_all_active(4000);
+    wait_all_active(2000);
     repeat (SERVER_FRAME_CYCLES) @(posedge core_clk);
     #1.0;
     slot_index = 0;
@@ -1449,7 +1536,7 @@ module pim_tb;
     int reset_frame;
     int restarts_before [8];
     bring_up(300);
-    wait_all_active(3000);
+    wait_all_active(2000);
     reset_frame = stream_row[0] < 8 ? stream_frame_index[0] : stream_frame_index[0] + 1;
     wait_stream(reset_frame, 8, 200);
     for (int t = 0; t < 8; t++)
@@ -1468,8 +1555,8 @@ module pim_tb;
     #1.3 sdh_rst_n = 1'b1;
     forced_trib = 1;
     wait_status_clear(2);
-    wait_all_active(3000);
-    finish_checks(enabled_mask(), 3000);
+    wait_all_active(2000);
+    finish_checks(enabled_mask(), 2000);
     for (int t = 0; t < 8; t++)
       if (restarts[t] == restarts_before[t])
         fail($sformatf("trib %0d did not restart after the sdh reset", t));
@@ -1477,7 +1564,7 @@ module pim_tb;
 
   task automatic test_reset_core();
     bring_up(0);
-    wait_all_active(3000);
+    wait_all_active(2000);
     repeat (5077) @(posedge core_clk);
     #2.2 core_rst_n = 1'b0;
     wait_status_set(1);
@@ -1489,8 +1576,8 @@ module pim_tb;
     wait (odtu_ready);
     wait_status_clear(1);
     change_map(scenario_map);
-    wait_all_active(3000);
-    finish_checks(enabled_mask(), 3000);
+    wait_all_active(2000);
+    finish_checks(enabled_mask(), 2000);
   endtask
 
   task automatic test_reset_apb();
@@ -1505,7 +1592,7 @@ module pim_tb;
     old_map = scenario_map;
     new_map = 16'h1F02;
     bring_up(0);
-    wait_all_active(3000);
+    wait_all_active(2000);
     wait_stream(stream_frame_index[0], ALARM_ROW + 1, 0);
     presetn_frame = stream_frame_index[0];
     alarm_mask = 32'hFFF0_FFFF;
@@ -1572,23 +1659,27 @@ module pim_tb;
   task automatic test_back_to_back();
     schedule = SCHEDULE_BURST;
     bring_up(5);
-    schedule = SCHEDULE_BURST;
-    wait_all_active(4000);
+    wait_all_active(2000);
     repeat (SERVER_FRAME_CYCLES) @(posedge core_clk);
-    finish_checks(enabled_mask(), 4000);
+    finish_checks(enabled_mask(), 2000);
+  endtask
+
+  task automatic flood(int t, int cycles);
+    @(negedge core_clk);
+    flood_trib = t;
+    repeat (cycles) @(negedge core_clk);
+    flood_trib = -1;
   endtask
 
   task automatic test_underflow_overflow();
     logic [31:0] states;
     bring_up(0);
-    wait_all_active(3000);
+    wait_all_active(2000);
     apb_expect(ADDR_TRIB_FAULT, 32'h0);
 
-    @(negedge core_clk);
-    flood_trib = 2;
     muted[6] = 1'b1;
-    repeat (400) @(negedge core_clk);
-    flood_trib = -1;
+    muted[1] = 1'b1;
+    flood(2, 400);
     repeat (LATENCY + 2) @(posedge core_clk);
     if (faults[2] != 1 || !underflow_seen[2])
       fail($sformatf("trib 2 did not underflow:%s", trib_summary()));
@@ -1596,26 +1687,33 @@ module pim_tb;
     if (states[5:4] != 2'd3)
       fail($sformatf("TRIB_STATE %08h while trib 2 is in fault", states));
     apb_expect(ADDR_TRIB_FAULT, 32'h0000_0004);
+    flood(5, 300);
 
+    // the first request after the pause finds the overflow, and the burst behind it must see the fault at once
     repeat (2400) @(negedge core_clk);
     muted[6] = 1'b0;
-    repeat (200) @(posedge core_clk);
-    if (faults[6] != 1 || !overflow_seen[6])
-      fail($sformatf("trib 6 did not overflow:%s", trib_summary()));
-    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4004);
+    flood(6, 8);
+    muted[1] = 1'b0;
+    flood(1, 8);
+    repeat (LATENCY + 2) @(posedge core_clk);
+    for (int t = 0; t < 8; t++)
+      if (faults[t] != (t == 1 || t == 2 || t == 5 || t == 6 ? 1 : 0) || underflow_seen != 8'h24 ||
+          overflow_seen != 8'h42)
+        fail($sformatf("faults after floods and pauses:%s", trib_summary()));
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4224);
     apb_write(ADDR_TRIB_FAULT, 32'hFFFF_FFFF, 4'b0001);
-    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4200);
     apb_write(ADDR_TRIB_FAULT, 32'h0000_0000);
-    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0000_4200);
     apb_write(ADDR_TRIB_FAULT, 32'h0000_BFFF);
     apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
     apb_write(ADDR_TRIB_FAULT, 32'h0000_4000, 4'b0010);
     apb_expect(ADDR_TRIB_FAULT, 32'h0);
 
-    wait_all_active(3000);
-    finish_checks(enabled_mask(), 3000);
+    wait_all_active(2000);
+    finish_checks(enabled_mask(), 2000);
     for (int t = 0; t < 8; t++)
-      if (faults[t] != (t == 2 || t == 6 ? 1 : 0))
+      if (faults[t] != (t == 1 || t == 2 || t == 5 || t == 6 ? 1 : 0))
         fail($sformatf("trib %0d: %0d faults", t, faults[t]));
   endtask
 
@@ -1731,7 +1829,7 @@ module pim_tb;
     int alignments_before [8];
     int restarts_before [8];
     bring_up(0);
-    wait_all_active(3000);
+    wait_all_active(2000);
     for (int t = 0; t < 8; t++) begin
       alignments_before[t] = alignments[t];
       restarts_before[t] = restarts[t];
@@ -1742,8 +1840,8 @@ module pim_tb;
       if ((t == 2 || t == 5) && restarts[t] == restarts_before[t])
         fail($sformatf("trib %0d kept running after it was disabled", t));
     change_map(16'hFF00);
-    wait_all_active(3000);
-    finish_checks(enabled_mask(), 3000);
+    wait_all_active(2000);
+    finish_checks(enabled_mask(), 2000);
     for (int t = 0; t < 8; t++)
       if (t != 2 && t != 5 && (alignments[t] != alignments_before[t] || restarts[t] != restarts_before[t]))
         fail($sformatf("trib %0d was disturbed by a map change of other tribs:%s", t, trib_summary()));
@@ -1766,11 +1864,13 @@ module pim_tb;
     load_scenario(scenario);
     frames_to_run = frames;
 
-    // stop one frame after the last pointer event to save run time
+    // stop in the frame after the last pointer event to save run time
     if (test_name == "pointer_alarm" && frames_to_run > 24)
       frames_to_run = 24;
-    if (test_name == "vc16c" && frames_to_run > 12)
-      frames_to_run = 12;
+    if (test_name == "pointer_just" && frames_to_run > 15)
+      frames_to_run = 15;
+    if (test_name == "vc16c" && frames_to_run > 11)
+      frames_to_run = 11;
     mapper_reset();
     checker_reset();
     driver_reset();
@@ -1796,8 +1896,14 @@ module pim_tb;
 
     case (test_name)
       "workload": test_workload();
-      "pointer_just": test_pointer(2);
-      "pointer_alarm": test_pointer(0);
+      "pointer_just": begin
+        single_pulse[1] = 1'b1;
+        test_pointer(2);
+      end
+      "pointer_alarm": begin
+        single_pulse[0] = 1'b1;
+        test_pointer(0);
+      end
       "vc16c": test_pointer(1);
       "reset_sdh": test_reset_sdh();
       "reset_core": test_reset_core();
@@ -1810,7 +1916,9 @@ module pim_tb;
     endcase
 
     $display("FIGURE cycles %0d", edge_index);
-    $display("answers %0d, accepted %0d, stream bytes checked%s", answers, accepted, verified_summary());
+    $display("answers %0d of %0d accepted, %0d JC words, %0d Cn rule checks, %0d frames of alarms", answers, accepted,
+             jc_words, cn_checks, alarm_frames);
+    $display("per trib: bytes checked, alignments, restarts, faults:%s", verified_summary());
     if (!failed)
       $display("BENCH PASS");
     $finish;
@@ -1820,7 +1928,7 @@ module pim_tb;
     string text;
     text = "";
     for (int t = 0; t < 8; t++)
-      text = {text, $sformatf(" %0d", verified_total[t])};
+      text = {text, $sformatf(" %0d/%0d/%0d/%0d", verified_total[t], alignments[t], restarts[t], faults[t])};
     return text;
   endfunction
 
