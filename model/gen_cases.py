@@ -91,7 +91,7 @@ def steady(name="steady", frames=12, seed=0x3C5A0F01):
 
 
 def just():
-    builder = Builder("just", 16, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 261], 0x3C5A0F02)
+    builder = Builder("just", 16, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
 
     for f, act in ((6, ACT_POSITIVE), (10, ACT_POSITIVE), (14, ACT_NEGATIVE)):
         builder.justify(0, f, act)
@@ -104,9 +104,17 @@ def just():
     builder.justify(6, 14, ACT_POSITIVE)
     builder.justify(7, 9, ACT_NEGATIVE)
     builder.justify(7, 13, ACT_NEGATIVE)
-    builder.send(19, [12], pointer_word(260 ^ D_BITS))
-    builder.expect(12, 19, event="inv", state="NORM", cur=260)
-    builder.expect(13, 19, event="dec", cur=259)
+    builder.send(19, [12], pointer_word(780 ^ D_BITS))
+    builder.expect(12, 19, event="inv", state="NORM", cur=780)
+    builder.expect(13, 19, event="dec", cur=779)
+
+    # two new values in a row, the second one twice, which must not be accepted
+    for t, first in ((0, 3), (1, 3), (2, 3), (3, 3), (4, 3), (6, 3), (7, 5)):
+        g = 16 * (t // 4) + t % 4
+        offset = builder.scenario.offsets[t]
+        builder.send(g, [first], pointer_word(offset ^ 0x003))
+        builder.send(g, [first + 1, first + 2], pointer_word(offset ^ 0x00C))
+        builder.expect(first + 2, g, event="new", state="NORM", cur=offset)
     builder.expect(6, 1, event="inc", cur=0)
     builder.expect(10, 1, event="dec", cur=782)
     builder.expect(6, 2, event="dec", cur=782)
@@ -117,9 +125,23 @@ def just():
     builder.justify(3, 12, ACT_NEGATIVE)
     builder.expect(8, 3, event="inv", state="NORM", cur=501)
 
+    # more early justifications on other lanes, each read as invalid
+    builder.send(3, [9], pointer_word(501 ^ D_BITS))
+    builder.send(0, [7], pointer_word(11 ^ I_BITS))
+    builder.send(1, [8], pointer_word(0 ^ D_BITS))
+    builder.send(2, [7], pointer_word(782 ^ I_BITS))
+    builder.send(18, [8], pointer_word(780 ^ D_BITS))
+    builder.expect(9, 3, event="inv", state="NORM", cur=501)
+    builder.expect(7, 0, event="inv", state="NORM", cur=11)
+    builder.expect(8, 1, event="inv", state="NORM", cur=0)
+    builder.expect(7, 2, event="inv", state="NORM", cur=782)
+    builder.expect(8, 18, event="inv", state="NORM", cur=780)
+
     builder.ndf_jump(4, 7, 600)
+    builder.send(16, [9], pointer_word(600 ^ D_BITS))
     builder.justify(4, 11, ACT_POSITIVE)
     builder.expect(7, 16, event="ndf", cur=600)
+    builder.expect(9, 16, event="inv", state="NORM", cur=600)
 
     # new offset on tributary 5, one old pointer in between restarts the count
     builder.silent_jump(5, 5, 450)
@@ -144,12 +166,20 @@ def alarm():
     builder.expect(11, 0, state="AIS", event="new")
     builder.expect(12, 0, state="NORM", resync=True, cur=50)
     builder.expect(12, 12, state="CONC")
+    builder.send(8, range(15, 18), AIS_WORD)
+    builder.expect(17, 8, state="AISC")
+    builder.expect(20, 8, state="CONC")
 
     # tributary 1: AIS on the pointer AU-4 alone, back by NDF to a new offset
     builder.send(1, range(4, 8), AIS_WORD)
     builder.ndf_jump(1, 8, 123)
     builder.expect(6, 1, state="AIS")
     builder.expect(8, 1, state="NORM", event="ndf", cur=123)
+    builder.send(9, range(11, 14), AIS_WORD)
+    builder.ndf_jump(1, 14, 345)
+    builder.expect(14, 1, event="ndf", cur=345)
+    builder.expect(13, 9, state="AISC")
+    builder.expect(16, 9, state="CONC")
 
     # tributary 2: LOP, one valid pointer that does not count, then recovery
     builder.send_invalid(2, range(4, 12))
@@ -167,6 +197,9 @@ def alarm():
     builder.expect(14, 3, state="NORM")
     for f in range(4, 26):
         builder.expect(f, 3, state="NORM", cur=5)
+    builder.send(7, range(9, 12), AIS_WORD)
+    builder.expect(11, 7, state="AISC")
+    builder.expect(14, 7, state="CONC")
 
     # tributary 4: AISC on one member, no resync on return
     builder.send(20, range(4, 10), AIS_WORD)
@@ -180,6 +213,8 @@ def alarm():
     builder.expect(11, 25, state="LOPC")
     builder.expect(15, 25, state="LOPC")
     builder.expect(16, 25, state="CONC")
+    builder.justify(5, 19, ACT_POSITIVE)
+    builder.expect(19, 17, event="inc", cur=431)
 
     # tributary 6: LOPC to AISC on one member, AISC to LOPC on another
     builder.send_invalid(30, range(4, 12))
@@ -203,6 +238,18 @@ def alarm():
     builder.expect(21, 19, state="AIS")
     builder.expect(22, 19, state="LOP")
     builder.expect(23, 19, state="NORM", event="ndf", cur=0)
+
+    # three AIS frames on the remaining members, each back to CONC
+    for g, first in ((5, 11), (13, 11), (6, 4), (10, 4), (14, 4), (11, 9), (15, 9), (21, 4), (29, 4), (26, 4),
+                     (23, 4), (27, 4), (31, 4), (24, 14), (28, 14)):
+        builder.send(g, range(first, first + 3), AIS_WORD)
+        builder.expect(first + 2, g, state="AISC")
+        builder.expect(first + 5, g, state="CONC")
+
+    # tributary 4: AIS on its pointer as well, back by three valid pointers
+    builder.send(16, range(14, 17), AIS_WORD)
+    builder.expect(16, 16, state="AIS")
+    builder.expect(19, 16, state="NORM", resync=True, cur=150)
     return builder
 
 
@@ -216,11 +263,15 @@ def vc16c():
     builder.expect(7, 0, event="dec", cur=4)
     for f in range(2, 14):
         builder.expect(f, 31, state="CONC")
+    for g, f, word in ((17, 4, I_BITS), (18, 4, D_BITS), (19, 5, I_BITS), (17, 8, D_BITS), (18, 8, I_BITS),
+                       (19, 9, D_BITS)):
+        builder.send(g, [f], pointer_word(word))
+        builder.expect(f, g, event="inv", state="CONC")
     return builder
 
 
 def reset():
-    return steady("reset", 16, 0x3C5A0F05)
+    return Builder("reset", 16, 0xFF01, [330, 0, 0, 0, 0, 782, 1, 391], 0x3C5A0F05)
 
 
 SCENARIOS = [steady, just, alarm, vc16c, reset]

@@ -2,7 +2,7 @@ module pim_tb;
   import pim_tb_pkg::*;
 
   localparam int MAX_FRAMES = 32;
-  localparam int HISTORY = 16384;
+  localparam int HISTORY = 131072;
   localparam int FAST_FRAME_REQUESTS = 72;
   localparam int START_SPACING = 130;
   localparam int ALARM_ROW = 6;
@@ -216,6 +216,11 @@ module pim_tb;
 
   // sdh mapper
 
+  // requests of a tributary out of service can be held back, so that its store neither underflows nor
+  // restarts and the first bytes after its return are checked against the resume point
+  bit mute_outages = 1'b0;
+  bit muted [8];
+
   int stream_frame_index [2];
   int stream_row [2];
   int stream_word [2];
@@ -300,6 +305,8 @@ module pim_tb;
         resume_position[t] = 3 * width(t) * int'(expected_line[f * 32 + g][9:0]);
       end else if (in_service[t] && !service[0])
         open_window(t, 1'b0);
+      if (mute_outages && in_service[t] != service[0])
+        muted[t] = !service[0];
       in_service[t] = service[0];
     end
   endfunction
@@ -583,11 +590,23 @@ module pim_tb;
   longint slot_index = 0;
   longint drive_cycle = 0;
   int request_index [8];
+  int starts_issued [8];
   int frame_requests [8];
   longint last_start_cycle [8];
   int flood_trib = -1;
-  bit muted [8];
   int forced_trib = -1;
+
+  typedef struct packed {
+    int trib;
+    bit start;
+  } forced_request_t;
+
+  forced_request_t request_queue [$];
+  int forced_start_trib = -1;
+  int forced_plain_trib = -1;
+  bit chase_on = 1'b0;
+  bit chased [8];
+
   bit first_ready_pending = 1'b1;
   int first_ready_trib = 0;
 
@@ -598,7 +617,10 @@ module pim_tb;
       request_index[t] = 0;
       frame_requests[t] = 0;
       last_start_cycle[t] = -1000;
+      starts_issued[t] = 0;
+      chased[t] = 1'b0;
     end
+    request_queue.delete();
   endfunction
 
   function automatic void set_slot_owners(logic [15:0] map_value);
@@ -658,19 +680,60 @@ module pim_tb;
 
   function automatic void issue(int t);
     bit start;
-    start = request_index[t] >= frame_requests[t] && drive_cycle - last_start_cycle[t] >= START_SPACING &&
-            t != flood_trib;
+    bit forced;
+    forced = t == forced_start_trib;
+    forced_start_trib = -1;
+    start = (request_index[t] >= frame_requests[t] || forced) && drive_cycle - last_start_cycle[t] >= START_SPACING &&
+            t != flood_trib && t != forced_plain_trib;
+    forced_plain_trib = -1;
     if (!start && t != flood_trib && state[t] != ACTIVE && request_index[t] >= FAST_FRAME_REQUESTS * ts_in(core_map, t))
       frame_requests[t] = request_index[t];
     if (start) begin
       request_index[t] = 0;
-      frame_requests[t] = frame_length(t);
+      frame_requests[t] = forced ? FAST_FRAME_REQUESTS * ts_in(core_map, t) : frame_length(t);
       last_start_cycle[t] = drive_cycle;
+      starts_issued[t]++;
+      if (!forced)
+        chase(t);
     end
     request_index[t]++;
     odtu_req_valid = 1'b1;
     odtu_req_trib = 3'(t);
     odtu_req_start = start;
+  endfunction
+
+  // two forced starts right behind a single-slot start, first another single-slot tributary of the same
+  // stream and then the two-slot tributary of the other stream, so that the Cm engine takes the two-slot
+  // start while the forced single-slot one still waits for the divider
+  function automatic void chase(int t);
+    int u;
+    int next;
+    if (!chase_on || request_queue.size() > 0 || ts_in(core_map, t) != 1 || state[t] != ACTIVE)
+      return;
+    u = t < 4 ? 4 : 0;
+    if (!enabled_in(core_map, u) || ts_in(core_map, u) != 2 || state[u] != ACTIVE ||
+        drive_cycle - last_start_cycle[u] < START_SPACING)
+      return;
+    next = -1;
+    for (int i = 1; i < 4 && next < 0; i++) begin
+      int y;
+      y = 4 * (t / 4) + (t + i) % 4;
+      if (!chased[y] && enabled_in(core_map, y) && state[y] == ACTIVE &&
+          drive_cycle - last_start_cycle[y] >= START_SPACING)
+        next = y;
+    end
+    if (next < 0)
+      return;
+    chased[next] = 1'b1;
+    request_queue.push_back('{trib: next, start: 1'b1});
+    request_queue.push_back('{trib: u, start: 1'b1});
+  endfunction
+
+  function automatic bit all_chased(int s);
+    for (int t = 4 * s; t < 4 * s + 4; t++)
+      if (enabled_in(core_map, t) && ts_in(core_map, t) == 1 && !chased[t])
+        return 1'b0;
+    return 1'b1;
   endfunction
 
   logic [63:0] noise = 64'h9E37_79B9_7F4A_7C15;
@@ -698,6 +761,15 @@ module pim_tb;
       if (forced_trib >= 0) begin
         t = forced_trib;
         forced_trib = -1;
+      end
+      if (request_queue.size() > 0) begin
+        forced_request_t r;
+        r = request_queue.pop_front();
+        t = r.trib;
+        if (r.start)
+          forced_start_trib = t;
+        else
+          forced_plain_trib = t;
       end
       scheduled = scheduled_trib();
       if (flood_trib >= 0)
@@ -1361,6 +1433,10 @@ module pim_tb;
         fail($sformatf("frame %0d: AIS_STICKY %08h, expected %08h", f, sticky, ais_sticky_expected));
       if (f == sticky_clear_frame || f == sticky_clear_again) begin
         apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
+        apb_read(ADDR_AIS_STICKY, sticky);
+        if (((sticky ^ ais_sticky_expected) & alarm_mask) != 0)
+          fail($sformatf("frame %0d: LOP_STICKY clear left AIS_STICKY %08h, expected %08h", f, sticky,
+                         ais_sticky_expected));
         apb_write(ADDR_AIS_STICKY, 32'hFFFF_FFFF);
         lop_sticky_expected = lop;
         ais_sticky_expected = ais;
@@ -1497,10 +1573,32 @@ module pim_tb;
     return mask;
   endfunction
 
+  task automatic wait_starts(int count);
+    int target [8];
+    bit waiting;
+    for (int t = 0; t < 8; t++)
+      target[t] = starts_issued[t] + count;
+    do begin
+      repeat (64) @(posedge core_clk);
+      waiting = 1'b0;
+      for (int t = 0; t < 8; t++)
+        if (enabled_in(core_map, t) && starts_issued[t] < target[t])
+          waiting = 1'b1;
+    end while (waiting);
+  endtask
+
   task automatic test_workload();
     bring_up(0);
     wait_all_active(2000);
-    repeat (SERVER_FRAME_CYCLES) @(posedge core_clk);
+
+    // a pause of every tributary takes the next Cm well above nominal, so that q reaches 8
+    for (int t = 0; t < 8; t++)
+      muted[t] = 1'b1;
+    repeat (1100) @(negedge core_clk);
+    for (int t = 0; t < 8; t++)
+      muted[t] = 1'b0;
+    wait_starts(2);
+    repeat (1000) @(posedge core_clk);
     #1.0;
     slot_index = 0;
     saturated_from = edge_index + 1;
@@ -1537,6 +1635,12 @@ module pim_tb;
     int restarts_before [8];
     bring_up(300);
     wait_all_active(2000);
+    chase_on = 1'b1;
+    while (!all_chased(0) || !all_chased(1))
+      repeat (64) @(posedge core_clk);
+    chase_on = 1'b0;
+    wait_starts(1);
+    repeat (1000) @(posedge core_clk);
     reset_frame = stream_row[0] < 8 ? stream_frame_index[0] : stream_frame_index[0] + 1;
     wait_stream(reset_frame, 8, 200);
     for (int t = 0; t < 8; t++)
@@ -1558,7 +1662,7 @@ module pim_tb;
     wait_all_active(2000);
     finish_checks(enabled_mask(), 2000);
     for (int t = 0; t < 8; t++)
-      if (restarts[t] == restarts_before[t])
+      if (enabled_in(core_map, t) && restarts[t] == restarts_before[t])
         fail($sformatf("trib %0d did not restart after the sdh reset", t));
   endtask
 
@@ -1673,6 +1777,8 @@ module pim_tb;
 
   task automatic test_underflow_overflow();
     logic [31:0] states;
+    logic [31:0] value;
+    bit error;
     bring_up(0);
     wait_all_active(2000);
     apb_expect(ADDR_TRIB_FAULT, 32'h0);
@@ -1689,10 +1795,15 @@ module pim_tb;
     apb_expect(ADDR_TRIB_FAULT, 32'h0000_0004);
     flood(5, 300);
 
-    // the first request after the pause finds the overflow, and the burst behind it must see the fault at once
+    // the first request after the pause finds the overflow, and the start and the burst behind it must see
+    // the fault at once
     repeat (2400) @(negedge core_clk);
+    request_queue.push_back('{trib: 6, start: 1'b0});
+    request_queue.push_back('{trib: 6, start: 1'b1});
     muted[6] = 1'b0;
     flood(6, 8);
+    request_queue.push_back('{trib: 1, start: 1'b0});
+    request_queue.push_back('{trib: 1, start: 1'b1});
     muted[1] = 1'b0;
     flood(1, 8);
     repeat (LATENCY + 2) @(posedge core_clk);
@@ -1708,6 +1819,22 @@ module pim_tb;
     apb_write(ADDR_TRIB_FAULT, 32'h0000_BFFF);
     apb_expect(ADDR_TRIB_FAULT, 32'h0000_4000);
     apb_write(ADDR_TRIB_FAULT, 32'h0000_4000, 4'b0010);
+    apb_expect(ADDR_TRIB_FAULT, 32'h0);
+
+    // the fault toggles of four tributaries stay at 1 through presetn and must not set the sticky bits again
+    apb_take();
+    #3.0 presetn = 1'b0;
+    repeat (2) @(posedge pclk);
+    #2.0 presetn = 1'b1;
+    apb_allowed_waits = 6;
+    apb_transfer_locked(1'b0, ADDR_TRIB_FAULT, 32'h0, 4'h0, value, error);
+    apb_allowed_waits = 0;
+    apb_give();
+    if (error || value != 32'h0)
+      fail($sformatf("first access after presetn: TRIB_FAULT %08h, PSLVERR %0d, expected 0", value, error));
+    lop_sticky_expected = last_lop;
+    ais_sticky_expected = last_ais;
+    repeat (8) @(posedge pclk);
     apb_expect(ADDR_TRIB_FAULT, 32'h0);
 
     wait_all_active(2000);
@@ -1858,7 +1985,7 @@ module pim_tb;
       "pointer_just": scenario = "just";
       "pointer_alarm": scenario = "alarm";
       "vc16c": scenario = "vc16c";
-      "reset_sdh", "reset_core", "reset_apb": scenario = "reset";
+      "reset_sdh": scenario = "reset";
       default: scenario = "steady";
     endcase
     load_scenario(scenario);
@@ -1902,9 +2029,16 @@ module pim_tb;
       end
       "pointer_alarm": begin
         single_pulse[0] = 1'b1;
+        mute_outages = 1'b1;
+        sticky_clear_again = 13;
         test_pointer(0);
       end
-      "vc16c": test_pointer(1);
+      "vc16c": begin
+        chase_on = 1'b1;
+        test_pointer(1);
+        if (!all_chased(0))
+          fail("the two-slot start never followed the single-slot starts of stream 0");
+      end
       "reset_sdh": test_reset_sdh();
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
