@@ -1,0 +1,52 @@
+export DESIGN_NAME = pim
+export DESIGN_NICKNAME = pim
+export PLATFORM = ihp-sg13g2
+
+export PIM_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PIM_FLOW = $(PIM_ROOT)/flow
+
+# sram views from the kit
+sram_dir = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+sram = RM_IHPSG13_2P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(sram_dir)/lef/$(sram).lef
+export ADDITIONAL_GDS = $(sram_dir)/gds/$(sram).gds
+export ADDITIONAL_SLOW_LIBS = $(sram_dir)/lib/$(sram)_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(sram_dir)/lib/$(sram)_fast_1p32V_m55C.lib
+export ADDITIONAL_TYP_LIBS = $(sram_dir)/lib/$(sram)_typ_1p20V_25C.lib
+export CORNERS = slow fast
+
+# synthesis
+# PIM_SOURCE may name a copy of the rtl and design.json, so that a trial run is not
+# restarted by edits made while it runs
+export PIM_SOURCE ?= $(PIM_ROOT)
+pim_files := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(PIM_SOURCE)/design.json)
+export VERILOG_FILES ?= $(addprefix $(PIM_SOURCE)/,$(pim_files))
+export SYNTH_HDL_FRONTEND = slang
+export SDC_FILE = $(PIM_ROOT)/constraints/flow.sdc
+export PIM_SDC = $(SDC_FILE)
+export ABC_AREA = 1
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.625
+export PIM_DIE_MARGIN = 10
+# the outline is recomputed in floorplan.tcl, which ORFS sources as a footprint
+# script, so the kit's pad views must stay out of the libraries
+export FOOTPRINT_TCL = $(PIM_FLOW)/pim/floorplan.tcl
+export LOAD_ADDITIONAL_FILES = 0
+export POST_FLOORPLAN_TCL = $(PIM_FLOW)/pim/scan.tcl
+export IO_CONSTRAINTS = $(PIM_FLOW)/pim/pins.tcl
+export PDN_TCL = $(PIM_FLOW)/pim/pdn.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# placement
+export PLACE_DENSITY = 0.60
+export PRE_GLOBAL_PLACE_TCL = $(PIM_FLOW)/pim/place.tcl
+export POST_GLOBAL_PLACE_TCL = $(PIM_FLOW)/pim/supply.tcl
+export POST_RESIZE_TCL = $(PIM_FLOW)/pim/resize.tcl
+
+# timing repair
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN = 0.05

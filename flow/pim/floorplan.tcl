@@ -1,0 +1,112 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+# synthesized area
+# abc buffers are removed later in this stage, so they are left out of the count
+set cell_area 0.0
+set macro_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    lappend macros $inst
+  } elseif {![string match sg13g2_buf_* [$master getName]]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+
+# macro field
+set sram_master [[lindex $macros 0] getMaster]
+set sram_width [expr {double([$sram_master getWidth]) / $dbu}]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set column_gap 20.0
+set channel 80.0
+set back_gap 10.0
+set field_width [expr {2 * $sram_width + $column_gap}]
+set pair_height [expr {2 * $sram_height + $channel}]
+set field_height [expr {4 * $pair_height + 3 * $back_gap}]
+
+# core outline
+# utilization counts cells and macros over the core, and the aspect ratio is height over width
+set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
+set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
+set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
+
+# the north and south bands need room for the apb registers and the pass-through exit stage
+set band_min 60.0
+set height_needed [expr {$field_height + 2 * $band_min}]
+if {$core_height < $height_needed} {
+  puts "core height [format %.1f $core_height] um is short of the macro field, raised to fit"
+  set core_height [expr {ceil($height_needed / $row_height) * $row_height}]
+}
+set margin $::env(PIM_DIE_MARGIN)
+set core_x [expr {ceil($margin / $site_width) * $site_width}]
+set core_y [expr {ceil($margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x}]
+set die_height [expr {$core_height + 2 * $core_y}]
+initialize_floorplan \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
+  -site $::env(PLACE_SITE)
+puts [format "core %.2f x %.2f um, cells %.0f um2, macros %.0f um2, utilization %.1f%%" \
+  $core_width $core_height $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# routing tracks
+# metal1 to metal5 follow the cell grid, where the kit's own tracks are offset from it
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# sram placement
+# bank k is the pair of rows around channel k, banks 0 to 3 from south to north; words 0
+# and 1 stand in the west column, 2 and 3 in the east; the lower macro is mirrored so that
+# both face the channel
+set field_x [expr {$core_x + round(($core_width - $field_width) / 2 / $site_width) * $site_width}]
+set field_y [expr {$core_y + round(($core_height - $field_height) / 2 / $row_height) * $row_height}]
+foreach inst $macros {
+  set name [$inst getName]
+  if {![regexp {u_bank(\d)_word(\d)} $name -> bank word]} {
+    error "macro $name is not a bank word of the elastic store"
+  }
+  set x [expr {$field_x + ($word / 2) * ($sram_width + $column_gap)}]
+  set y [expr {$field_y + $bank * ($pair_height + $back_gap)}]
+  if {$word % 2 == 0} {
+    place_macro -macro_name $name -location [list $x $y] -orientation MX
+  } else {
+    place_macro -macro_name $name -location [list $x [expr {$y + $sram_height + $channel}]] -orientation R0
+  }
+}
+
+# back gaps and column gap
+# the gaps are too narrow to route cells out of, so nothing is placed in them; their edges
+# are taken from the placed macros, which place_macro may have nudged onto the tracks
+foreach inst $macros {
+  regexp {u_bank(\d)_word(\d)} [$inst getName] -> bank word
+  set box($bank,$word) [$inst getBBox]
+}
+set left [expr {min([$box(0,0) xMin], [$box(0,1) xMin])}]
+set right [expr {max([$box(0,2) xMax], [$box(0,3) xMax])}]
+for {set bank 0} {$bank < 3} {incr bank} {
+  set next [expr {$bank + 1}]
+  set bottom [expr {max([$box($bank,1) yMax], [$box($bank,3) yMax])}]
+  set top [expr {min([$box($next,0) yMin], [$box($next,2) yMin])}]
+  create_blockage -region [list [expr {double($left) / $dbu}] [expr {double($bottom) / $dbu}] \
+    [expr {double($right) / $dbu}] [expr {double($top) / $dbu}]]
+}
+foreach key [array names box] {
+  lassign [split $key ,] bank word
+  if {$word > 1} continue
+  set west $box($key)
+  set east $box($bank,[expr {$word + 2}])
+  create_blockage -region [list [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
+    [expr {double([$east xMin]) / $dbu}] [expr {double([$west yMax]) / $dbu}]]
+}
