@@ -66,7 +66,7 @@ reset-xcheck:
 	tests/reset_xcheck/run.sh
 
 function:
-	signoff run signoff/pim.toml -j 4 --only lock,design,bench,mutants --out build/signoff_function
+	signoff run signoff/pim.toml -j 4 --only lock,design,bench,mutants,coverage --out build/signoff_function
 
 # the function checks run beside the flow, which takes the other cores
 ci:

@@ -34,6 +34,7 @@ adds this table (see `git log runs/README.rst`). Runs are listed in
 | Latency, pin to pin | at most 8 core cycles | 7 (bench_max_latency_cycles) | sign-off bench, 11 runs |
 | Throughput | one answer per core cycle | 100% (bench_answer_rate_pct) | sign-off bench, 11 runs |
 | Mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30, 19 of 20 (default draw) | sign-off mutants |
+| Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Clock tree, skew, insertion delay | <= 0.6 ns, <= 3.0 ns | not built yet | |
 | Scan | every flop scanned, 8 chains | scan flops placed, chains not stitched | place-6 |
 | Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | |
@@ -43,16 +44,22 @@ adds this table (see `git log runs/README.rst`). Runs are listed in
 
 Closed: the specification and interface documents, the reference model and its generated
 bench cases, the full-size RTL with all 16 macros, the self-checking bench (eleven runs, all
-passing under sign-off), the mutation check, the cell count and `PTR_LANES`, constraints for
+passing under sign-off), the mutation and coverage checks, the cell count and `PTR_LANES`, constraints for
 the functional and shift modes, the floorplan, pin plan and power grid scripts, and placement
 at 136.08 MHz with every clock met at the slow corner with ideal clocks. The cell count is
 29,428 at the largest lane count, 5% under the estimate, so `PTR_LANES` stays at 8
 (runs/synth_sizing.rst).
 
-Open: the global-route overflow over the macro field (runs/place_3_6.rst), scan chain stitching and the shift simulation, clock trees, routing, GDS and the full
-sign-off run, coverage, the project's skew and insertion-delay script, the ECO revision and
-the hand-off views. The block is not signed off. Open sign-off items are listed in
-`signoff/pending`.
+Open: the global-route overflow over the macro field (runs/place_3_6.rst), scan chain
+stitching and the shift simulation, clock trees, routing, GDS and the full sign-off run, the
+project's skew and insertion-delay script, the IR-drop check of the grid (whose Metal5 stripes
+lie over the macros only, runs/place_3_6.rst), the ECO revision and the hand-off views. The
+block is not signed off. Open items are listed in `signoff/pending`.
+
+The plan was changed in two places, each recorded in the design review document: the
+tributary map travels from pclk to the core domain and from there to the sdh domain, so that
+a presetn can never leave the two with different maps, and the justification history reaches
+the Cm engine through the fill difference, which already contains every justification byte.
 
 ## Layout of the repository
 
@@ -82,7 +89,7 @@ with its SRAMs under `$PDK_ROOT`. Nothing else is installed.
     .ci/run
 
 which runs `make ci`: the model's self-test, `signoff run signoff/pim.toml --only
-lock,design,bench,mutants`, the four-state reset simulation, and the flow through global
+lock,design,bench,mutants,coverage`, the four-state reset simulation, and the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
 check. It takes about 20 minutes.
 
