@@ -1016,26 +1016,38 @@ Floorplan
 Core size
 ---------
 
-The figures in this section that depend on the cell area are first-cut figures, based on 0.60 mm2 of
-standard cells, and are recomputed from the first synthesis.
+The core is sized from the synthesized netlist. The plan's first cut assumed 0.60 mm2 of standard
+cells. The synthesis at ``PTR_LANES = 8`` gives 2.130 mm2 of cells and macros, of which 0.070 mm2 are
+buffers and ties that placement replaces, so 2.060 mm2 are counted against the 52% rule.
 
-.. list-table:: Core area (first cut)
+.. list-table:: Core area
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Standard cells
-     - 0.600 mm2 (first cut)
+     - First cut
+     - From synthesis
+   * - Standard cells (buffers and ties aside)
+     - 0.600 mm2
+     - 0.520 mm2
    * - Macros, 16 x 702.83 x 136.97 um
+     - 1.540 mm2
      - 1.540 mm2
    * - Cells and macros
      - 2.140 mm2
+     - 2.060 mm2
    * - Core at 52% utilization (cells and macros over core)
      - 4.116 mm2
+     - 3.962 mm2
    * - At 1.6:1
      - 2566 x 1604 um
-   * - Core as placed
-     - 2570 x 1606 um (4.127 mm2, 51.9%)
+     - 2518 x 1574 um
+   * - Core as placed (on the site and row grid)
+     - 
+     - 2518.1 x 1576.3 um (3.969 mm2, 51.9%)
+
+Scan replacement and timing repair then raise the utilization to about 56%. The macro field is 1425.7 um
+wide and 1446.1 um tall, which leaves strips of about 546 um on each side and 65 um bands at north and
+south. The region coordinates below are those of the first cut and move with the core.
 
 Regions
 -------
@@ -1221,7 +1233,7 @@ exactly these changes to the routed base database:
   second pass-through stage are rerouted and their drivers resized where needed. No register moves.
 
 The clock tree, macros, power grid and all other pins are frozen. At most 4% of the standard cells may be
-added or moved (about 1,240 cells at the first-cut size), and new or moved flops join existing clock
+added or moved (about 1,620 of the 40,700 placed cells), and new or moved flops join existing clock
 leaves and scan chains. The ECO is proved equivalent to the frozen RTL, and its share of disturbed cells
 is reported.
 
