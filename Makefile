@@ -20,7 +20,7 @@ ORFS := $(PIN) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 OPENROAD := $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
 
 .PHONY: synth floorplan place place-report place-image ci-flow ci-checks floorplan-check clean \
-  model model-check reset-xcheck function ci
+  model model-check reset-xcheck function ci cts skew
 
 synth:
 	$(ORFS) synth
@@ -38,6 +38,14 @@ place-report:
 place-image:
 	PIM_ODB=$(RESULTS)/3_place.odb PIM_BOXES=$(REPORTS)/place_boxes.txt $(OPENROAD) $(CURDIR)/flow/pim/image.tcl
 	python3 $(CURDIR)/flow/pim/image.py $(REPORTS)/place_boxes.txt $(REPORTS)/place.png
+
+cts:
+	$(ORFS) cts
+
+# the project's own insertion delay, skew, port-register and capture-branch check
+skew:
+	PIM_ODB=$(RESULTS)/4_cts.odb PIM_CORNER=slow $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl
+	PIM_ODB=$(RESULTS)/4_cts.odb PIM_CORNER=fast $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl
 
 ci-flow:
 	$(ORFS) 3_3_place_gp

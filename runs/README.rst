@@ -94,3 +94,21 @@ by ``flow/pim/image.py`` (``make place-image``) and reduced to 900 x 600 pixels.
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.
+
+.. list-table:: Clock tree runs (project's skew script, placement parasitics)
+   :header-rows: 1
+
+   * - Run
+     - Start
+     - Insertion max slow / fast (ns)
+     - Skew slow / fast (ns)
+     - Port registers from mean (ns)
+     - Setup slow, hold fast, core_clk (ns)
+     - Record
+   * - cts-1
+     - place-6
+     - 3.467 / 2.005
+     - 0.794 / 0.630
+     - +0.209 / +0.186
+     - +0.077, +0.031
+     - cts_1

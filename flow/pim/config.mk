@@ -50,3 +50,14 @@ export POST_RESIZE_TCL = $(PIM_FLOW)/pim/resize.tcl
 # timing repair
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN = 0.05
+
+# clock tree
+# the library's fanout limit of 8 holds on clock nets too. CTS_ARGS replaces the stock
+# flags, so the cluster size and buffer distance go through it with the root buffer
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) \
+  -root_buf sg13g2_buf_16
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PIM_FLOW)/pim/clock.tcl

@@ -22,11 +22,11 @@ adds this table (see `git log runs/README.rst`). Runs are listed in
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk setup at the slow corner, 5% OCV, 0.22 ns uncertainty | 7.348 ns (trial: WNS >= -0.37 ns at placement) | WNS +0.348 ns, TNS 0 at placement, ideal clocks | place-6 |
+| core_clk setup at the slow corner, 5% OCV, 0.22 ns uncertainty | 7.348 ns (trial: WNS >= -0.37 ns at placement) | WNS +0.348 ns, TNS 0 at placement, ideal clocks; +0.077 ns after the first tree | place-6, cts-1 |
 | sdh_clk, pclk setup at the slow corner | 12.86 ns, 20 ns | WNS +1.492 ns, +4.464 ns at placement | place-6 |
 | One-cycle loop (read control) | closes in one core cycle | +0.348 ns slack at placement | place-6 |
 | SRAM read to capture flops | closes in one core cycle, flops within 50 um of DOUT | +1.266 ns, every flop within 20.1 um | place-6 |
-| Hold at the fast corner | >= 0 | not judged before the clock tree (-0.324 ns with ideal clocks) | place-6 |
+| Hold at the fast corner | >= 0 | core_clk +0.031 ns after the first tree and hold repair, placement parasitics | cts-1 |
 | Size | about 31,000 cells (ceiling 62,000) | 29,428 logic cells at PTR_LANES = 8 (28,440 at 4) | synth-2 |
 | Starting utilization, aspect | 52%, 1.6:1 | 51.9% (56.4% after placement and repair), 1.6:1 | place-6 |
 | Metal5 tracks free over banks 0 and 1 | at least 60% | 83% | place-6 |
@@ -35,7 +35,8 @@ adds this table (see `git log runs/README.rst`). Runs are listed in
 | Throughput | one answer per core cycle | 100% (bench_answer_rate_pct) | sign-off bench, 11 runs |
 | Mutants | 26 of 30 and 14 of 20 in control logic | 27 of 30, 19 of 20 (default draw) | sign-off mutants |
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
-| Clock tree, skew, insertion delay | <= 0.6 ns, <= 3.0 ns | not built yet | |
+| core_clk skew, insertion delay | <= 0.6 ns, <= 3.0 ns | 0.794 ns, 3.467 ns at the slow corner (first stock tree, fails) | cts-1 |
+| Port registers from the mean core_clk arrival | within 0.3 ns | +0.209 ns | cts-1 |
 | Scan | every flop scanned, 8 chains | scan flops placed, chains not stitched | place-6 |
 | Routing, DRC, LVS, IR drop | clean, 3% per rail | not run yet | |
 | ECO revision | ODTU 50%, south exit, <= 4% cells | not started | |
@@ -51,8 +52,8 @@ at 136.08 MHz with every clock met at the slow corner with ideal clocks. The cel
 (runs/synth_sizing.rst).
 
 Open: the global-route overflow over the macro field (runs/place_3_6.rst), scan chain
-stitching and the shift simulation, clock trees, routing, GDS and the full sign-off run, the
-project's skew and insertion-delay script, the IR-drop check of the grid (whose Metal5 stripes
+stitching and the shift simulation, a clock tree that meets its skew and insertion-delay
+targets (the first stock tree misses both, runs/cts_1.rst), routing, GDS and the full sign-off run, the IR-drop check of the grid (whose Metal5 stripes
 lie over the macros only, runs/place_3_6.rst), the ECO revision and the hand-off views. The
 block is not signed off. Open items are listed in `signoff/pending`.
 
@@ -94,4 +95,5 @@ placement with its checks, `signoff run --early` on the placed database and the 
 check. It takes about 20 minutes.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement, with
-the timing report and picture), `make model` (regenerates the bench cases).
+the timing report and picture), `make cts` and `make skew` (the first clock tree and the
+project's skew script), `make model` (regenerates the bench cases).
