@@ -36,8 +36,11 @@ foreach {pattern direction start} [list \
 # capture flops
 # each read data pin is captured in the second row of its channel, straight across from the
 # pin, since the read leaves under 1 ns for the wire and every clock effect; the first row
-# is left for the buffers and ties at the other macro pins
+# is left for the buffers and ties at the other macro pins. The flops stay within their
+# macro's width, since the strips beside the field are kept free, and the few at each end
+# shift inward along the row to make room.
 set count 0
+set site_width [$site getWidth]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
@@ -48,6 +51,7 @@ foreach inst [$block getInsts] {
   } else {
     set y [expr {[$core yMin] + ($rows_below - 2) * $row_step}]
   }
+  set wanted {}
   foreach iterm [$inst getITerms] {
     if {![string match B_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
     lassign [$iterm getAvgXY] found pin_x pin_y
@@ -55,10 +59,26 @@ foreach inst [$block getInsts] {
       set flop [$load getInst]
       if {![$load isInputSignal] || ![[$flop getMaster] isSequential]} continue
       set width [[$flop getMaster] getWidth]
-      set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / [$site getWidth]) * [$site getWidth]}]
-      fix_cell $flop $x $y
-      incr count
+      set x [expr {[$core xMin] + (($pin_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+      lappend wanted [list $flop $x $width]
     }
+  }
+  set wanted [lsort -integer -index 1 $wanted]
+  set low [expr {[$core xMin] + (([$box xMin] - [$core xMin] + $site_width - 1) / $site_width) * $site_width}]
+  set placed {}
+  foreach entry $wanted {
+    lassign $entry flop x width
+    set x [expr {max($x, $low)}]
+    lappend placed [list $flop $x $width]
+    set low [expr {$x + $width}]
+  }
+  set high [expr {[$core xMin] + (([$box xMax] - [$core xMin]) / $site_width) * $site_width}]
+  foreach entry [lreverse $placed] {
+    lassign $entry flop x width
+    set x [expr {min($x, $high - $width)}]
+    fix_cell $flop $x $y
+    set high $x
+    incr count
   }
 }
 puts "$count capture flops fixed beside their read data pins"

@@ -12,7 +12,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design -verbose
+# the margins cover the change in the parasitics of the nets that are routed again, which
+# left macro pins up to 14% over their slew limit after a round without them
+repair_design -slew_margin 20 -cap_margin 20 -verbose
 # buffers are not removed, since a removed buffer merges two nets whose wires stay behind
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
