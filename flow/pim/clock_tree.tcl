@@ -188,6 +188,80 @@ proc branch_slot {x y} {
   error "no free clock trunk slot near $x $y"
 }
 
+# tree behind a clock gate with more than two leaves: a buffer among the leaves,
+# a middle level where more than eight leaves are needed, and leaf buffers of at most
+# eight flops. The tree builder gave the 468 flops of one gate seven levels and 1.2 ns
+# behind the gate, which set the insertion delay of the whole clock. Its names carry no
+# clock prefix, so the balance step treats the gate as the root of the whole tree.
+proc gated_tree {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks [concat [list $iterm] [pin_location $iterm]]
+    }
+  }
+  if {[llength $sinks] <= 2 * $::fanout_limit} {
+    return 0
+  }
+  set name gated[incr ::gated_trees]
+  set leaves {}
+  foreach cluster [split_groups $sinks $::fanout_limit] {
+    lappend leaves [concat [list $cluster] [center $cluster]]
+  }
+  # the head stands among its leaves, not at the gate, so that near and far leaves
+  # differ less
+  set head [clock_buffer ${name}_head sg13g2_buf_16 {*}[center $leaves] $net]
+  if {[llength $leaves] <= $::fanout_limit} {
+    set groups [list $leaves]
+    set parents [list $head]
+  } else {
+    set size [expr {([llength $leaves] + $::fanout_limit - 1) / $::fanout_limit}]
+    set groups [split_groups $leaves $size]
+    while {[llength $groups] > $::fanout_limit} {
+      set groups [split_groups $leaves [incr size]]
+    }
+    set parents {}
+    set index 0
+    foreach group $groups {
+      lappend parents [clock_buffer ${name}_mid$index sg13g2_buf_16 {*}[center $group] $head]
+      incr index
+    }
+  }
+  set index 0
+  foreach group $groups parent $parents {
+    foreach leaf $group {
+      lassign $leaf cluster x y
+      move_sinks $cluster [clock_buffer ${name}_leaf$index sg13g2_buf_8 $x $y $parent]
+      incr index
+    }
+  }
+  puts "[$gate getName]: [llength $sinks] flops in [llength $leaves] leaves behind the gate"
+  return 1
+}
+set ::gated_trees 0
+
+# a register whose output reaches a port directly or through the port buffer
+proc drives_port {inst} {
+  set output [$inst findITerm Q]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+    return 0
+  }
+  set net [$output getNet]
+  if {[llength [$net getBTerms]]} {
+    return 1
+  }
+  foreach load [$net getITerms] {
+    set buffer [$load getInst]
+    if {![$load isInputSignal] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+    set next [$buffer findITerm X]
+    if {[$next getNet] ne "NULL" && [llength [[$next getNet] getBTerms]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc build_trunk {clock} {
   set block [ord::get_db_block]
   set port_net [[$block findBTerm $clock] getNet]
@@ -275,6 +349,35 @@ proc build_trunk {clock} {
     }
   }
 
+  # express trunk
+  # the output port registers beyond the far edge of the field (the pass-through exit
+  # stage of core_clk) get a trunk of their own straight from the root, since the path
+  # along the spine and a channel passes four more nodes and set the latest branch
+  if {[llength $macro_pins]} {
+    set far_region [expr {$pin_x > [lindex $::field 2] ? "west" : "east"}]
+    set far_sinks [lmap sink $registers {
+      if {[region [lindex $sink 1] [lindex $sink 2]] ne $far_region
+          || ![drives_port [[lindex $sink 0] getInst]]} continue
+      set sink
+    }]
+    if {[llength $far_sinks]} {
+      trunk_node ${clock}_express {*}[center $far_sinks] [$block findNet ${clock}_root]
+      puts "$clock: express trunk to [llength $far_sinks] registers in the $far_region"
+    }
+
+    # the clock gates in the strip beside the pin share a node of their own, since the
+    # trees behind them are three levels deep and arrived latest through the spine
+    set near_region [expr {$far_region eq "west" ? "east" : "west"}]
+    set near_gates [lmap sink $gates {
+      if {[region [lindex $sink 1] [lindex $sink 2]] ne $near_region} continue
+      set sink
+    }]
+    if {[llength $near_gates]} {
+      trunk_node ${clock}_gate_node {*}[center $near_gates] [$block findNet ${clock}_root]
+      puts "$clock: trunk node for [llength $near_gates] clock gates in the $near_region"
+    }
+  }
+
   # macro branches
   # a buffer beside the clock pin drives the pin and the leaf buffers of the
   # macro's capture flops, so that capture follows the macro clock
@@ -314,7 +417,10 @@ proc build_trunk {clock} {
       move_sinks $group [clock_buffer ${clock}_gates$index sg13g2_buf_8 $x $y [branch_slot $x $y]]
       incr index
       foreach sink $group {
-        lappend gated_nets [[[[lindex $sink 0] getInst] findITerm GCLK] getNet]
+        set gate [[lindex $sink 0] getInst]
+        if {![gated_tree $gate]} {
+          lappend gated_nets [[$gate findITerm GCLK] getNet]
+        }
       }
     }
   }
