@@ -1281,6 +1281,18 @@ core_clk enters on the north edge above the east strip and sdh_clk above the wes
 in the north band. Each tree is a placed trunk into the strips and the four channels, with leaf clusters
 of at most 8 sinks (the library's maximum fanout of 8).
 
+The trunk starts at an ``sg13g2_buf_16`` beside the clock pin. For core_clk and sdh_clk it runs down
+the field edge on the pin's side, with a node at each channel and a chain along each channel to the
+far edge, and a relay at least every 400 um. Each macro's ``B_CLK`` has its own branch buffer, which
+also drives the leaves of its capture flops. The output port registers beyond the far edge of the field
+(the pass-through exit stage of core_clk) have an express trunk of their own from the root, and the
+clock gates in the strip beside the pin share a trunk node three stages from the root. Registers hang
+on taps in two levels (a tap, then leaves of at most 8 flops). Behind a clock gate of more than 16
+flops the tree is built the same way: a head buffer among the leaves, a middle level where more than 8
+leaves are needed, and leaves of at most 8 flops. The tree builder fills in the gates of 16 flops or
+fewer. Every branch root is then delayed by a chain of ``sg13g2_buf_2`` until the mean latency of its
+sinks meets that of the latest root of its clock, at the slow corner.
+
 * core_clk insertion delay is at most 3.0 ns and register skew at most 0.6 ns at every corner, measured
   by the project's skew script over all core_clk registers, the south-west pass-through stage included.
 * Each register on an ODTU or pass-through port is within 0.3 ns of the mean core_clk arrival at every
