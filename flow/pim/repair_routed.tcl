@@ -11,6 +11,53 @@ foreach inst [$block getInsts] {
   set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# clock balance on the routed wires
+# the balance before routing reads estimated wires, and long trunk wires come out faster
+# once routed on metal4 and metal5 (signoff-3: the express trunk's pass-through exit
+# registers 0.37 ns before the mean at the slow corner). A root whose sinks arrive more
+# than 0.1 ns before the mean of their clock gets a chain of buf_2 at its input.
+source $::env(PIM_FLOW)/lib/clock.tcl
+set delay_cell [[ord::get_db] findMaster sg13g2_buf_2]
+set delay_step 0.105
+set roots {}
+set arrivals {}
+foreach inst [$block getInsts] {
+  if {![is_clock_root $inst]} continue
+  set values [sink_latencies $inst]
+  if {![llength $values]} continue
+  set clock [clock_port $inst]
+  dict lappend roots $clock [list $inst [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  dict lappend arrivals $clock {*}$values
+}
+set added 0
+dict for {clock list} $roots {
+  set values [dict get $arrivals $clock]
+  set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  foreach entry $list {
+    lassign $entry inst latency
+    set count [expr {int(($mean - $latency) / $delay_step + 0.5)}]
+    if {$mean - $latency <= 0.1 || $count < 1} continue
+    set pin [input_pin $inst]
+    set net [$pin getNet]
+    lassign [$inst getLocation] x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name ${clock}_routed_delay[incr added]
+      set delay [odb::dbInst_create $block $delay_cell ${name}_buf]
+      $delay setLocation $x $y
+      $delay setPlacementStatus PLACED
+      set output [odb::dbNet_create $block $name]
+      $output setSigType CLOCK
+      [$delay findITerm A] connect $net
+      [$delay findITerm X] connect $output
+      set net $output
+    }
+    $pin disconnect
+    $pin connect $net
+    puts [format "%s: %s at %.3f ns against the mean %.3f ns, %d delay cells" $clock [$inst getName] $latency $mean $count]
+  }
+}
+puts "clock balance: $added delay cells"
+
 global_route -start_incremental
 # the margins cover the change in the parasitics of the nets that are routed again, which
 # left macro pins up to 14% over their slew limit after a round without them
@@ -18,7 +65,17 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # buffers are not removed, since a removed buffer merges two nets whose wires stay behind
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
+# fixed cells that repair resized may now overlap their fixed neighbours, so they are
+# legalized with the rest and fixed again where they land
+set fixed [lmap inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "FIRM"} continue
+  $inst setPlacementStatus PLACED
+  set inst
+}]
 detailed_placement
+foreach inst $fixed {
+  $inst setPlacementStatus FIRM
+}
 check_placement
 
 # rerouted nets
