@@ -6,7 +6,6 @@ set block [ord::get_db_block]
 read_spef -corner slow $::env(PIM_SPEF_SLOW)
 read_spef -corner fast $::env(PIM_SPEF_FAST)
 set_propagated_clock [all_clocks]
-remove_fillers
 foreach inst [$block getInsts] {
   set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
@@ -57,6 +56,9 @@ dict for {clock list} $roots {
   }
 }
 puts "clock balance: $added delay cells"
+
+# the timer reads the fillers until now, since removing them first crashed the arrival query
+remove_fillers
 
 global_route -start_incremental
 # the margins cover the change in the parasitics of the nets that are routed again, which
