@@ -16,6 +16,8 @@ foreach inst [$block getInsts] {
 # registers 0.37 ns before the mean at the slow corner). A root whose sinks arrive more
 # than 0.1 ns before the mean of their clock gets a chain of buf_2 at its input.
 source $::env(PIM_FLOW)/lib/clock.tcl
+# the arrival query needs a timed graph, or it crashes (signal 11)
+report_worst_slack -max
 set delay_cell [[ord::get_db] findMaster sg13g2_buf_2]
 set delay_step 0.105
 set roots {}
@@ -57,7 +59,6 @@ dict for {clock list} $roots {
 }
 puts "clock balance: $added delay cells"
 
-# the timer reads the fillers until now, since removing them first crashed the arrival query
 remove_fillers
 
 global_route -start_incremental
