@@ -10,6 +10,9 @@ foreach inst [$block getInsts] {
   set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
+# new nets are routed only where the router sees them made after this point
+global_route -start_incremental
+
 # clock balance on the routed wires
 # the balance before routing reads estimated wires, and long trunk wires come out faster
 # once routed on metal4 and metal5 (signoff-3: the express trunk's pass-through exit
@@ -61,7 +64,6 @@ puts "clock balance: $added delay cells"
 
 remove_fillers
 
-global_route -start_incremental
 # the margins cover the change in the parasitics of the nets that are routed again, which
 # left macro pins up to 14% over their slew limit after a round without them
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -107,6 +109,14 @@ if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
 check_antennas
+set unrouted [lmap net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+}
 
 # fillers and supply pins of the new cells
 filler_placement $::env(FILL_CELLS)
