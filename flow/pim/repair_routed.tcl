@@ -70,17 +70,7 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # buffers are not removed, since a removed buffer merges two nets whose wires stay behind
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
-# fixed cells that repair resized may now overlap their fixed neighbours, so they are
-# legalized with the rest and fixed again where they land
-set fixed [lmap inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "FIRM"} continue
-  $inst setPlacementStatus PLACED
-  set inst
-}]
 detailed_placement
-foreach inst $fixed {
-  $inst setPlacementStatus FIRM
-}
 check_placement
 
 # rerouted nets
