@@ -34,6 +34,7 @@ foreach inst [$block getInsts] {
   dict lappend arrivals $clock {*}$values
 }
 set added 0
+set inserted 0
 dict for {clock list} $roots {
   set values [dict get $arrivals $clock]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
@@ -45,7 +46,11 @@ dict for {clock list} $roots {
     set net [$pin getNet]
     lassign [$inst getLocation] x y
     for {set index 0} {$index < $count} {incr index} {
+      # a later round finds the names of the earlier ones taken
       set name ${clock}_routed_delay[incr added]
+      while {[$block findNet $name] ne "NULL"} {
+        set name ${clock}_routed_delay[incr added]
+      }
       set delay [odb::dbInst_create $block $delay_cell ${name}_buf]
       $delay setLocation $x $y
       $delay setPlacementStatus PLACED
@@ -57,10 +62,11 @@ dict for {clock list} $roots {
     }
     $pin disconnect
     $pin connect $net
+    incr inserted $count
     puts [format "%s: %s at %.3f ns against the mean %.3f ns, %d delay cells" $clock [$inst getName] $latency $mean $count]
   }
 }
-puts "clock balance: $added delay cells"
+puts "clock balance: $inserted delay cells"
 
 remove_fillers
 
