@@ -73,8 +73,11 @@ remove_fillers
 # the margins cover the change in the parasitics of the nets that are routed again, which
 # left macro pins up to 14% over their slew limit after a round without them
 repair_design -slew_margin 20 -cap_margin 20 -verbose
-# buffers are not removed, since a removed buffer merges two nets whose wires stay behind
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -verbose
+# buffers are not removed, since a removed buffer merges two nets whose wires stay behind.
+# The margin covers the nets routed again, which the repair sees only as wire-load
+# estimates: signoff-3's second round ended at +0.047 ns in its own view and at -0.069 ns
+# at sign-off.
+repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
@@ -101,7 +104,8 @@ puts "[dict size $touched] nets routed again after repair"
 global_route -end_incremental
 set route_args [list -output_drc $::env(PIM_REPORTS)/repair_route_drc.rpt -verbose 1 -droute_end_iter 64]
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+# one antenna round left 3 nets over the ratio in signoff-3's second round
+for {set round 0} {$round < 4 && [repair_antennas]} {incr round} {
   detailed_route {*}$route_args
 }
 check_antennas
