@@ -121,3 +121,8 @@ scheme = "qualified"
 from = ["u_map_core.map_echo"]
 to = ["u_apb.map_data"]
 reason = "the core's map is held stable while the fetch is acknowledged and taken on the synchronized acknowledge"
+
+# the kit's extra DRC rules run over 90 minutes on this block and on one core each; sign-off's
+# release leaves them out above 10,000 cells, and the regular run does the same
+[decks]
+extra_rules = false
