@@ -144,6 +144,36 @@ route. ``runs/place.png`` is the placement picture of place-6, written by ``flow
      - 51.9% / 
      - 29,948 logic
      - repair_1
+   * - place-9
+     - f22992b
+     - detailed placement (flow of dc87194)
+     - +0.218 / 0
+     - +1.394, +4.426
+     - 
+     - 
+     - 51.9% / 
+     - 
+     - cts_3
+   * - signoff-2
+     - f22992b
+     - routed, GDS (stopped in repair)
+     - 
+     - 
+     - 
+     - 
+     - 51.9% / 
+     - 29,948 logic
+     - signoff_3
+   * - signoff-3
+     - f22992b
+     - routed, two repair rounds, sign-off (extracted)
+     - -0.069 / -0.152
+     - met, met
+     - met
+     - 0
+     - 51.9% / 
+     - 29,948 logic
+     - signoff_3
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.
@@ -193,3 +223,24 @@ nothing. Placed cell counts include scan flops, clock gates, fill-free repair bu
      - -0.199 / +0.115
      - see repair-1
      - repair_1
+   * - cts-3 (c5)
+     - place-9
+     - 2.479 / 1.293
+     - 0.245 / 0.293
+     - +0.076 / +0.177
+     - +0.070, met
+     - cts_3
+   * - signoff-3, routed
+     - signoff-3
+     - 2.686 / 1.182 (extracted)
+     - 0.801 / 0.293
+     - -0.369 / -0.122
+     - see signoff-3
+     - signoff_3
+   * - signoff-3, second repair round
+     - signoff-3
+     - 2.678 / 1.177 (extracted)
+     - 0.501 / 0.221
+     - +0.101 / +0.059
+     - see signoff-3
+     - signoff_3

@@ -1,0 +1,160 @@
+Signoff-2 to signoff-4: full builds with the new clock trees and the post-route clock balance
+============================================================================================
+
+Three full builds ran this way. Each is ``make signoff`` in a clean clone with an empty build
+folder and pinned cores (``CPUS``, ``NUM_CORES``), so that its figures repeat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Clone
+     - Cores
+     - Synthesis to GDS
+     - Outcome
+   * - signoff-2
+     - dc87194
+     - 8
+     - 77 min (detailed routing 45)
+     - stopped in its first repair round once signoff-3, with the new trees, had its GDS
+   * - signoff-3
+     - 2b9e982
+     - 7
+     - 64 min (detailed routing 36)
+     - the repair stage stopped (below); the repair was resumed by hand with the stage scripts
+       of 03629f6 (first round) and a280cd3 (second round), followed by sign-off and
+       ``make final-checks`` on the result, as the target runs them
+   * - signoff-4
+     - cf1923b
+     - 7
+     - 58 min (detailed routing 32)
+     - moved to a280cd3 before the repair stage, and to 05ddcdb during its first round, so that
+       its second round and sign-off ran with the fixes that signoff-3 called for
+
+Signoff-2 was the first placement with the capture rows inside the field (runs/cts_3.rst) and
+decided nothing further.
+
+Signoff-3: routed tree
+----------------------
+
+The tree of cts-3 c5 (2.479 ns, skew 0.245 ns before routing) read as follows on the routed
+block, with the flow's extraction, before any repair:
+
+::
+
+    PASS slow insertion: max 2.686 ns, mean 2.254 ns over 3494 registers (limit 3.0)
+    FAIL slow skew: 0.801 ns, from 1.885 to 2.686 (limit 0.6)
+    FAIL slow ports: 458 registers (144 on egr_out), worst -0.369 ns from the mean, 144 outside 0.30
+    PASS fast skew: 0.293 ns, from 0.888 to 1.182 (limit 0.6)
+
+The express trunk to the pass-through exit registers was 0.39 ns faster than before routing:
+each of its ten ``sg13g2_buf_16`` stages with 375 um of wire took 0.17 ns against the clock wire
+estimate (2.49 ohm/um) and 0.125 ns once routed on Metal4 and Metal5 (0.63 and 0.68 ohm/um).
+Arrivals of the same tree under several estimates, slow corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock wires
+     - Mean (ns)
+     - Latest (ns)
+     - egr_out registers from the mean (ns)
+   * - flow estimate
+     - 2.328
+     - 2.504
+     - -0.027
+   * - as Metal3
+     - 2.376
+     - 2.657
+     - -0.130
+   * - as Metal4
+     - 2.261
+     - 2.504
+     - -0.248
+   * - routed, extracted
+     - 2.250
+     - 2.686
+     - -0.337
+
+No single layer matches the routed tree: the long trunk wires came out faster and the short
+leaf wires slower than estimated. The post-route repair stage now balances the tree on the
+extracted wires first: every branch root whose sinks arrive more than 0.1 ns before the mean of
+their clock gets a chain of ``sg13g2_buf_2`` at its input (``flow/pim/repair_routed.tcl``).
+
+Signoff-3: repair stage
+-----------------------
+
+The first attempt stopped in legalization, after repair had upsized fixed cells in the packed
+capture rows and channel-end boxes:
+
+::
+
+    [WARNING DPL-0005] Overlap check failed (2).
+    [ERROR DPL-0033] detailed placement checks failed.
+
+Cells fixed for global placement are now released after it (signoff-4 met the same fault at
+global route, ``u_store.captured[257]`` against an upsized ``captured[256]``). The clock balance
+then crashed on an untimed graph (signal 11 in ``Graph::pinVertices``), left its 17 new nets
+without wires because they were made before the incremental route started, so that sign-off's
+parasitics check failed (17 of 45849 nets), and in the second round took a net name of the first
+round. Each was fixed in the stage script, which now also stops when a net is left without
+wires (0 on the routed block, 17 on the faulty first round). The resumed repair:
+
+.. list-table:: Signoff-3, slow corner unless named
+   :header-rows: 1
+
+   * -
+     - routed
+     - first round
+     - second round
+   * - clock delay cells added
+     -
+     - 39
+     - 13
+   * - repair_design buffers (nets), setup resizes, hold buffers
+     -
+     - 51 (112), 29, 189
+     - 17 (73), 6, 9
+   * - nets routed again, router violations at the end
+     -
+     - 1496, 0
+     - 326, 0
+   * - setup, func (sign-off)
+     - -1.019 ns
+     - -0.062 ns
+     - -0.069 ns, 3 endpoints
+   * - insertion, skew, ports (own script)
+     - 2.790, 0.865, -0.385 ns
+     - 2.780, 0.593, -0.107 ns
+     - 2.678, 0.501, +0.101 ns
+   * - the same at the fast corner
+     -
+     - 1.131, 0.201, +0.070 ns
+     - 1.177, 0.221, +0.059 ns
+
+The routed and first-round figures of the own script read sign-off's extracted parasitics; the
+second-round figures read the flow's extraction of the finished block, as ``make final-checks``
+does. Every capture group is clocked 0.149 to 0.177 ns after its ``B_CLK`` at the slow corner
+and 0.062 to 0.083 ns at the fast corner.
+
+Signoff-3: sign-off and own checks
+----------------------------------
+
+::
+
+    PASS  design, size (29,948), structure, equiv, crossings (9), placement, grid, bench (16)
+    PASS  parasitics, coverage, macros, corners, power, routing, exceptions, constrained, sdc
+    PASS  gatesim (22), ir
+    PASS  clocks       (clock-pin slew now met; the pending row is stale)
+    FAIL  antenna      3 nets over the ratio on Metal3 (worst 538 against 200), all routed again
+                       in the second round, which ran one antenna round only
+    OPEN  electrical   8 macro pins over the slew limit (worst B_REN and B_MEN of bank 3 word 1,
+                       0.6295 ns against 0.5952) and u_store.captured[252]/Q at 310.2 fF against 300
+    FAIL  slack        setup/func/slow -0.069359 ns, u_core.u_rdctl.loop_trib[0] to
+                       store_b_addr[5], 3 endpoints; hold/shift/fast now met (stale pending row)
+
+``make final-checks`` passed on the result: skew, insertion, ports and capture windows at both
+corners, the scan shift simulation, the floorplan and scan check, the model self-test and the
+four-state reset simulation. The post-route repair now runs up to four antenna rounds and
+repairs setup with a margin of 0.1 ns, since the second round had ended at +0.047 ns in its own
+view (new nets are estimated by wire-load models there).
