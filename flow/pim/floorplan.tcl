@@ -114,11 +114,12 @@ foreach key [array names box] {
 # field edges
 # the macros' wells reach their west and east edges, and a cell that abuts them leaves less
 # than the 1.8 um of p-well that the kit requires between wells of different nets (NW.b1), so
-# a strip beside each long side of the field stays free of cells
+# a strip beside each long side of the field stays free of cells. The strips reach past the
+# field's corners, where signoff-3 still had one marker from a cell below the corner.
 set edge_gap 3.0
-set field_bottom [expr {min([$box(0,0) yMin], [$box(0,2) yMin])}]
-set field_top [expr {max([$box(3,1) yMax], [$box(3,3) yMax])}]
-create_blockage -region [list [expr {double($left) / $dbu - $edge_gap}] [expr {double($field_bottom) / $dbu}] \
-  [expr {double($left) / $dbu}] [expr {double($field_top) / $dbu}]]
-create_blockage -region [list [expr {double($right) / $dbu}] [expr {double($field_bottom) / $dbu}] \
-  [expr {double($right) / $dbu + $edge_gap}] [expr {double($field_top) / $dbu}]]
+set field_bottom [expr {double(min([$box(0,0) yMin], [$box(0,2) yMin])) / $dbu - $edge_gap}]
+set field_top [expr {double(max([$box(3,1) yMax], [$box(3,3) yMax])) / $dbu + $edge_gap}]
+create_blockage -region [list [expr {double($left) / $dbu - $edge_gap}] $field_bottom \
+  [expr {double($left) / $dbu}] $field_top]
+create_blockage -region [list [expr {double($right) / $dbu}] $field_bottom \
+  [expr {double($right) / $dbu + $edge_gap}] $field_top]
