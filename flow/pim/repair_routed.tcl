@@ -104,11 +104,13 @@ puts "[dict size $touched] nets routed again after repair"
 global_route -end_incremental
 set route_args [list -output_drc $::env(PIM_REPORTS)/repair_route_drc.rpt -verbose 1 -droute_end_iter 64]
 detailed_route {*}$route_args
-# one antenna round left 3 nets over the ratio in signoff-3's second round
-for {set round 0} {$round < 4 && [repair_antennas]} {incr round} {
+# one antenna round left 3 nets over the ratio in signoff-3's second round. The rounds
+# stop on the checker's count, since repair_antennas reports success even with nothing
+# to repair (signoff-4 routed three rounds too many).
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+  repair_antennas
   detailed_route {*}$route_args
 }
-check_antennas
 set unrouted [lmap net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
       || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
