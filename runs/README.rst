@@ -3,12 +3,12 @@ Runs
 
 Every figure is at the slow corner (1.08 V, 125 C) with 5% OCV and the limits' uncertainty,
 with ideal clocks and parasitics estimated from placement, unless the stage says otherwise. The
-rows signoff-1 and repair-1 are sign-off's own figures on the routed block, with propagated
-clocks and extracted parasitics, and their DRC had not finished.
+rows signoff-1, repair-1 and signoff-3 are sign-off's own figures on the routed block, with
+propagated clocks and extracted parasitics; the DRC of signoff-1 and repair-1 had not finished.
 Hold is the fast-corner figure with ideal clocks before the clock tree, and sign-off's after
 routing. Overflow is from a trial global route of that placement, or from the flow's global
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
-(``make place-image``), and ``runs/final.png`` the routed block of repair-2, drawn from its GDS by
+(``make place-image``), and ``runs/final.png`` the routed block of signoff-3, drawn from its GDS by
 ``flow/pim/layout_image.py`` (``make layout-image``); both are 900 x 600 pixels.
 
 .. list-table::

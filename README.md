@@ -10,7 +10,7 @@ is closed flat in IHP SG13G2 as the level `pim`.
 
 ![routed block](runs/final.png)
 
-The routed block after the second post-route repair (run repair-2), drawn from its GDS: the 16 SRAMs
+The routed block after its second post-route repair (run signoff-3), drawn from its GDS: the 16 SRAMs
 in two columns of face-to-face pairs, Metal5 (red) along the four pin channels and over the
 bands, Metal3 and Metal4 in the west strip (SDH side) and the east strip (read control, GMP,
 Cm engine), and the TopMetal1 supply stripes that are the block's power pins.
@@ -18,36 +18,38 @@ Cm engine), and the TopMetal1 supply stripes that are the block's power pins.
 ## Targets and results
 
 Figures come from the RTL of commit `f22992b`, the candidate for RTL freeze. The flow figures
-come from the full build of run signoff-1 (`make signoff` in a clean clone of 83c7496, moved to
-5ea8f6b before the stages that those commits changed) and from the post-route repair of that
-block, run repair-1 (scripts of 5356846), repeated once by hand as run repair-2. Runs are listed in [runs/README.rst](runs/README.rst).
-"Sign-off" means the `signoff` command's own check.
+come from run signoff-3: `make signoff` in a clean clone of 2b9e982 built the block to GDS, and its
+post-route repair and sign-off were then run by hand with the repair scripts of a280cd3, after the
+target had stopped in the repair stage (runs/signoff_3.rst). Run signoff-4 repeats it as one
+`make signoff` of cf1923b whose clone took the later repair scripts before it reached them.
+Runs are listed in [runs/README.rst](runs/README.rst). "Sign-off" means the `signoff` command's
+own check.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| core_clk setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.348 ns | -0.001 ns on 1 endpoint after two repair rounds; -0.253 ns after one, -1.583 ns before | repair-2, repair-1, signoff-1 (sign-off slack) |
-| sdh_clk, pclk setup | 12.86 ns, 20 ns | met | repair-2 (sign-off slack) |
-| Hold, fast corner | >= 0 | met in func; shift -0.008 ns on one scan input | repair-2 (sign-off slack) |
-| Shift mode at 25 MHz | setup and hold met | setup met; hold -0.008 ns (scan_in[5]) | repair-2 (sign-off slack) |
-| core_clk insertion delay | <= 3.0 ns at every corner | 3.081 ns slow (fails by 0.081), 1.485 ns fast | repair-2 (own skew script, routed) |
-| core_clk register skew | <= 0.6 ns | 0.438 ns slow, 0.308 ns fast | repair-2 (own skew script) |
-| Port registers from the mean arrival | within 0.3 ns | -0.199 ns slow, +0.115 ns fast | repair-2 (own skew script) |
-| Capture clock after B_CLK | 0 to 0.3 ns | 0.160 to 0.183 ns slow, 0.073 to 0.096 ns fast, all 16 macros | signoff-1 tree (own skew script) |
-| Clock-pin slew, typical | <= 150 ps | 152.37 ps on 3 pins | repair-2 (sign-off clocks) |
-| Slew, capacitance limits | none over | 11 macro pins over slew (B_ADDR, A_DIN; limit 0.595 ns), 8 pins over capacitance | repair-2 (sign-off electrical) |
-| Size | about 31,000 cells (ceiling 62,000) | 29,948 logic cells at PTR_LANES = 8 | signoff-1 (sign-off size) |
-| Starting utilization, aspect | 52%, 1.6:1 | 51.9%, 1.597 | signoff-1 (own floorplan check) |
-| Metal5 tracks free over banks 0 and 1 | at least 60% | 83% | signoff-1 (own floorplan check) |
-| Global route, detailed route | no overflow, no violation | 0 overflow, 0 router violations | signoff-1 |
-| Routing layers, antennas, LVS | Metal1 to Metal5, clean | routing and antenna pass (repair-2), LVS passes (signoff-1) | sign-off |
-| DRC | clean | 154 NW.b1 markers at the long sides of the macro field (wells deck); other decks not finished; keep-out strip added, not yet rerun | signoff-1 (sign-off drc, partial) |
-| Static IR drop | <= 3% per rail | VDD 0.17%, VSS 0.26% | signoff-1 (sign-off ir) |
-| Scan | every flop, 8 chains within 10%, shift simulation | 6,937 scan flops, chains of 867 or 868, 2 lockups, shift simulation passes | repair-1 (own scripts) |
+| core_clk setup, slow corner, 5% OCV, 0.22 ns uncertainty | 7.348 ns | -0.069 ns on 3 endpoints after two repair rounds (-1.019 ns before) | signoff-3 (sign-off slack) |
+| sdh_clk, pclk setup | 12.86 ns, 20 ns | met | signoff-3 (sign-off slack) |
+| Hold, fast corner, both modes | >= 0 | met | signoff-3 (sign-off slack) |
+| Shift mode at 25 MHz | setup and hold met | met | signoff-3 (sign-off slack) |
+| core_clk insertion delay | <= 3.0 ns at every corner | 2.678 ns slow, 1.177 ns fast | signoff-3 (own skew script, routed) |
+| core_clk register skew | <= 0.6 ns | 0.501 ns slow, 0.221 ns fast | signoff-3 (own skew script) |
+| Port registers from the mean arrival | within 0.3 ns | +0.101 ns slow, +0.059 ns fast | signoff-3 (own skew script) |
+| Capture clock after B_CLK | 0 to 0.3 ns | 0.149 to 0.177 ns slow, 0.062 to 0.083 ns fast, all 16 macros | signoff-3 (own skew script) |
+| Clock-pin slew, typical | <= 150 ps | met | signoff-3 (sign-off clocks) |
+| Slew, capacitance limits | none over | 8 macro pins over slew (B_REN, B_MEN, B_ADDR; worst 0.6295 ns against 0.5952), 1 pin over capacitance (310.2 fF against 300) | signoff-3 (sign-off electrical) |
+| Size | about 31,000 cells (ceiling 62,000) | 29,948 logic cells at PTR_LANES = 8 | signoff-3 (sign-off size) |
+| Starting utilization, aspect | 52%, 1.6:1 | 51.9%, 1.597 | signoff-3 (own floorplan check) |
+| Metal5 tracks free over banks 0 and 1 | at least 60% | 83% | signoff-3 (own floorplan check) |
+| Global route, detailed route | no overflow, no violation | 0 overflow, 0 router violations | signoff-3 |
+| Routing layers, antennas, LVS | Metal1 to Metal5, clean | routing and LVS pass; 3 nets over the antenna ratio | signoff-3 (sign-off) |
+| DRC | clean | 1 NW.b1 marker below the south-west corner of the macro field (main rules; 154 in signoff-1); strips past the corners added, not yet run | signoff-3 (sign-off drc) |
+| Static IR drop | <= 3% per rail | VDD 0.19%, VSS 0.19% | signoff-3 (sign-off ir) |
+| Scan | every flop, 8 chains within 10%, shift simulation | 6,937 scan flops, chains of 867 or 868, 2 lockups, shift simulation passes | signoff-3 (own scripts) |
 | Latency, pin to pin | at most 8 core cycles | 7 (bench_max_latency_cycles) | sign-off bench |
 | Throughput | one answer per core cycle | 100% (bench_answer_rate_pct) | sign-off bench |
-| Mutants | 26 of 30 and 14 of 20 in control logic | 28 of 30, 19 of 20 (default draw) | sign-off mutants, CI |
-| Coverage | 90% of lines and branches | passes (100% lines and branches at the last count) | sign-off coverage |
-| Crossings, equivalence | listed and structured; netlist equal to RTL | crossings 9/9, equiv and rtl pass | repair-1 (sign-off) |
+| Mutants | 26 of 30 and 14 of 20 in control logic | passes (default draw) | sign-off mutants, CI |
+| Coverage | 90% of lines and branches | passes | sign-off coverage |
+| Crossings, equivalence | listed and structured; netlist equal to RTL | crossings 9/9, equiv and rtl pass | signoff-3 (sign-off) |
 | ECO revision | ODTU 50%, south exit, <= 4% cells | not started | |
 
 ## What is closed and what is open
@@ -56,21 +58,22 @@ Closed: the specification and interface documents, the reference model and its g
 bench cases, the full-size RTL with all 16 macros, the self-checking bench (eleven runs, all
 passing under sign-off), mutation and coverage, the cell count and `PTR_LANES`, constraints for
 the functional and shift modes, the floorplan, pin plan and power grid scripts, placement with a
-clean global route (place-8), scan stitching in 8 chains, and clock trees from placed trunks that
-meet the insertion-delay, skew, port-register and capture-window targets at both corners before
-routing (cts-2, and the tree of the full run below).
+clean global route, scan stitching in 8 chains with a passing shift simulation, and clock trees
+from placed trunks, balanced again on the routed wires, that meet the insertion-delay, skew,
+port-register and capture-window targets at both corners on the routed block (signoff-3).
 
 The RTL at commit `f22992b` is the candidate for RTL freeze. It holds the last changes that the
 runs and the second plan review called for: transport registers at the channel mouths (the
 global-route overflow of place-6 and place-7, runs/place_7_8.rst), the POH kept in each
 tributary stream, the map sent again after a single-domain reset, and the sdh reset level
-synchronized on both edges (design review rows 13 to 16).
+synchronized on both edges (design review rows 13 to 16). The full builds since then called for
+no RTL change: the remaining setup miss is in the flow's post-route repair.
 
-Open: one setup endpoint at -0.001 ns after two repair rounds (run by hand; `make repair` now
-runs both rounds), 11 slew misses on macro pins and 8 capacitance misses, the slow-corner insertion delay (3.081 ns against 3.0), three clock pins at
-152 ps, one shift hold miss of 8 ps, DRC (154 NW.b1 markers at the field edges, the fix not yet rerun; other decks unfinished), the ECO revision and the
-hand-off views. The block is not signed off. Every miss is listed in `signoff/pending` with its
-figure and run.
+Open, each in `signoff/pending` with its figure and run: setup at -0.069 ns on 3 endpoints, 8
+macro-pin slew misses and one capacitance miss, and one NW.b1 marker. The kit's extra DRC rules
+are left out of the regular sign-off run (`decks.extra_rules = false`), as sign-off's release does
+above 10,000 cells, because two of them ran over 90 minutes in signoff-1. The ECO revision and
+the hand-off views are not started. The block is not signed off.
 
 The plan was changed in two places, each recorded in the design review document: the
 tributary map travels from pclk to the core domain and from there to the sdh domain, so that
