@@ -158,3 +158,22 @@ corners, the scan shift simulation, the floorplan and scan check, the model self
 four-state reset simulation. The post-route repair now runs up to four antenna rounds and
 repairs setup with a margin of 0.1 ns, since the second round had ended at +0.047 ns in its own
 view (new nets are estimated by wire-load models there).
+
+The worst setup path of signoff-3 (func, slow corner), from sign-off's report, with the clock
+tree lines and most of the logic left out:
+
+::
+
+    Startpoint: u_core.u_rdctl.loop_trib[0]$_DFF_PN0_
+    Endpoint: u_core.u_rdctl.store_b_addr[5]$_DFFE_PN0P_
+      2.3677 ^ u_core.u_rdctl.loop_trib[0]$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+      3.1078 ^ u_core.u_rdctl.loop_trib[0]$_DFF_PN0_/Q (sg13g2_sdfrbpq_2)   157.6 fF
+      ...
+      7.2837 v _57222_/Y (sg13g2_nand3_1)                                    87.9 fF, slew 1.2013
+      ...
+      9.0779 ^ u_core.u_rdctl.store_b_addr[5]$_DFFE_PN0P_/D
+      9.0085   data required time (capture clock 2.112 ns after the edge)
+     -0.0694   slack (VIOLATED)
+
+One ``sg13g2_nand3_1`` on a net routed again in the second round takes 1.11 ns of the path; the
+round's repair had seen that net only as a wire-load estimate.
