@@ -137,11 +137,14 @@ layout-image:
 	$(PYTHON_EXE) $(CURDIR)/flow/pim/layout_image.py $(REPAIRED_RESULTS)/6_final.gds $(REPAIRED_REPORTS)/final.png
 
 # the routed block is timed with the flow's own extracted parasitics
+# both corners run, whatever the first gives
 skew-final:
+	status=0; \
 	PIM_ODB=$(REPAIRED_RESULTS)/6_final.odb PIM_SPEF=$(REPAIRED_RESULTS)/6_final.spef PIM_CORNER=slow \
-	  $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl
+	  $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl || status=1; \
 	PIM_ODB=$(REPAIRED_RESULTS)/6_final.odb PIM_SPEF=$(REPAIRED_RESULTS)/6_final.spef PIM_CORNER=fast \
-	  $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl
+	  $(PIN) openroad -no_init -threads 1 -exit tests/clock_skew/skew.tcl || status=1; \
+	exit $$status
 
 # the project's own checks on the finished block; each runs, and the target fails at the
 # end if any of them failed

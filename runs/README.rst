@@ -174,6 +174,16 @@ route. ``runs/place.png`` is the placement picture of place-6, written by ``flow
      - 51.9% / 
      - 29,948 logic
      - signoff_3
+   * - signoff-4
+     - f22992b
+     - make signoff: routed, two repair rounds, sign-off (extracted)
+     - -0.135 / -0.689
+     - met, met
+     - met
+     - 0
+     - 51.9% / 
+     - 29,948 logic
+     - signoff_3
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.
@@ -243,4 +253,11 @@ nothing. Placed cell counts include scan flops, clock gates, fill-free repair bu
      - 0.501 / 0.221
      - +0.101 / +0.059
      - see signoff-3
+     - signoff_3
+   * - signoff-4, second repair round
+     - signoff-4
+     - 3.126 / 1.524 (extracted)
+     - 0.460 / 0.367
+     - +0.111 / +0.166
+     - see signoff-4
      - signoff_3

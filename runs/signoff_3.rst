@@ -177,3 +177,52 @@ tree lines and most of the logic left out:
 
 One ``sg13g2_nand3_1`` on a net routed again in the second round takes 1.11 ns of the path; the
 round's repair had seen that net only as a wire-load estimate.
+
+Signoff-4: the make signoff
+---------------------------
+
+``make signoff`` ran in 160 minutes and stopped non-zero, as the target must when a check fails.
+Its first repair round used the stage scripts of a280cd3 and its second those of 05ddcdb (the
+antenna rounds and the 0.1 ns setup margin). Its second round routed three antenna rounds after
+the count had reached 0, since ``repair_antennas`` reports success with nothing to repair; the
+rounds now stop on the checker's count (f8a8d4a).
+
+::
+
+    PASS  design, size, structure, antenna, bench (16), placement, equiv, coverage, crossings (9)
+    PASS  grid, parasitics, corners, macros, gatesim (22), power (51.2 mW), clocks, exceptions
+    PASS  constrained, sdc, routing, mutants, ir (VDD 0.18%, VSS 0.19%), rtl, lvs (10), goals
+    OPEN  electrical   27 pins over the slew limit at the slow corner, worst
+                       u_store.u_bank3_word0.u_macro/B_ADDR[2] 1.79 ns (at most 0.5952);
+                       3 pins over capacitance, worst wire25467/X 404.7 fF (at most 300)
+    OPEN  slack        setup/func/slow -0.1347 ns, u_core.u_rdctl.check_index[0] to
+                       g_trib[0].enough_reg, 8 of 14876 endpoints, -0.6888 ns in all
+    OPEN  drc          1 NW.b1 marker at (564.16, 83.36), main rules
+    ERROR record       runs/signoff.csv has no row for pim
+
+The worst slew is on a read-address bit that synthesis shares between banks 2 and 3: its
+``sg13g2_buf_8`` stands in one channel and the net reaches the next channel across a row of
+macros. ``A_ADDR[0]`` of bank 0 word 0 (1.314 ns) is driven by an ``sg13g2_buf_1`` that the
+repair inserted for fanout.
+
+The own checks: scan shift, floorplan and scan check, model self-test and four-state reset
+simulation passed. The skew script failed at the slow corner, and the target stopped before the
+fast corner; the fast corner was run by hand on the same block afterwards (insertion 1.524 ns,
+skew 0.367 ns, ports +0.166 ns, all passing), and ``make skew-final`` now runs both corners
+whatever the first gives:
+
+::
+
+    FAIL slow insertion: max 3.126 ns, mean 2.780 ns over 3494 registers (limit 3.0)
+    PASS slow skew: 0.460 ns, from 2.667 to 3.126 (limit 0.6)
+    PASS slow ports: 458 registers (144 on egr_out), worst +0.111 ns from the mean, 0 outside 0.30
+
+Its tree was balanced to 2.658 ns before routing, against 2.309 ns in signoff-3. In its
+placement the Cm engine's gate stood nearer to a spine node than to the clock gates' own node,
+and the script's rule of the nearest node hung it on the spine (gate input at 1.447 ns, the
+latest root). The gates beside the pin now always take their own node (``flow/pim/clock_tree.tcl``);
+that change has not been through a run.
+
+Signoff-3 (2b9e982's placement) and signoff-4 (cf1923b's) ran the same repair stage and differ in
+placement only, yet signoff-3 ended at -0.069 ns setup and 8 slew misses and signoff-4 at
+-0.135 ns and 27. The post-route repair does not converge on these nets in two rounds.

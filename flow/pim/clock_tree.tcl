@@ -162,9 +162,12 @@ proc trunk_node {name x y parent} {
 # a free load slot near x y, on a side buffer of the nearest trunk node
 # side buffers keep the trunk lightly loaded and take the delay that their branches
 # share, and a node beyond reach gets a new node that serves as its own side buffer
-proc branch_slot {x y} {
+proc branch_slot {x y {only {}}} {
   set block [ord::get_db_block]
-  set ranked [lsort -real -index 1 [lmap {name place} $::nodes {list $name [distance $x $y {*}$place]}]]
+  set ranked [lsort -real -index 1 [lmap {name place} $::nodes {
+    if {[llength $only] && $name ni $only} continue
+    list $name [distance $x $y {*}$place]
+  }]]
   foreach entry $ranked {
     lassign $entry name length
     set trunk [$block findNet $name]
@@ -414,7 +417,13 @@ proc build_trunk {clock} {
   dict for {place sinks} [group_by_region $gates] {
     foreach group [split_groups $sinks $::fanout_limit 200] {
       lassign [center $group] x y
-      move_sinks $group [clock_buffer ${clock}_gates$index sg13g2_buf_8 $x $y [branch_slot $x $y]]
+      # the gates beside the pin take their own node, even where a spine node is nearer
+      # (signoff-4: the Cm engine's gate hung on the spine and set the insertion delay)
+      set only {}
+      if {[info exists near_region] && $place eq $near_region} {
+        set only [list ${clock}_gate_node]
+      }
+      move_sinks $group [clock_buffer ${clock}_gates$index sg13g2_buf_8 $x $y [branch_slot $x $y $only]]
       incr index
       foreach sink $group {
         set gate [[lindex $sink 0] getInst]
