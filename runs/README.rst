@@ -10,6 +10,7 @@ routing. Overflow is from a trial global route of that placement, or from the fl
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
 (``make place-image``), and ``runs/final.png`` the routed block of signoff-3, drawn from its GDS by
 ``flow/pim/layout_image.py`` (``make layout-image``); both are 900 x 600 pixels.
+``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -240,6 +241,13 @@ nothing. Placed cell counts include scan flops, clock gates, fill-free repair bu
      - +0.076 / +0.177
      - +0.070, met
      - cts_3
+   * - cts-4
+     - scripts of 8870642
+     - 2.476 / 1.279
+     - 0.249 / 0.292
+     - +0.052 / +0.156
+     - not read
+     - signoff_3
    * - signoff-3, routed
      - signoff-3
      - 2.686 / 1.182 (extracted)

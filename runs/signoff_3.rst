@@ -220,8 +220,12 @@ whatever the first gives:
 Its tree was balanced to 2.658 ns before routing, against 2.309 ns in signoff-3. In its
 placement the Cm engine's gate stood nearer to a spine node than to the clock gates' own node,
 and the script's rule of the nearest node hung it on the spine (gate input at 1.447 ns, the
-latest root). The gates beside the pin now always take their own node (``flow/pim/clock_tree.tcl``);
-that change has not been through a run.
+latest root). The gates beside the pin now always take their own node (``flow/pim/clock_tree.tcl``).
+Run cts-4 took the scripts of 8870642 (this rule, the strips past the field's corners and the
+release of fixed cells) from floorplan through the clock tree, on 4 cores: balance target 2.326
+ns, and before routing, insertion 2.476 / 1.279 ns, skew 0.249 / 0.292 ns, ports +0.052 /
++0.156 ns and capture 0.168 to 0.184 / 0.073 to 0.092 ns after ``B_CLK`` (slow / fast). It has
+not been routed.
 
 Signoff-3 (2b9e982's placement) and signoff-4 (cf1923b's) ran the same repair stage and differ in
 placement only, yet signoff-3 ended at -0.069 ns setup and 8 slew misses and signoff-4 at

@@ -73,8 +73,8 @@ banks, which separate registers per bank would avoid; that change is not made.
 
 Open, each in `signoff/pending` with its figure and run: setup at -0.135 ns on 8 endpoints
 (signoff-4), 27 slew and 3 capacitance misses, the slow-corner insertion delay of signoff-4
-(3.126 ns; signoff-3 met it at 2.678 ns, and the fix for signoff-4's placement has not been
-through a run), and one NW.b1 marker. The post-route repair does not converge on the long
+(3.126 ns; signoff-3 met it at 2.678 ns, and with the fix for signoff-4's placement the tree
+reads 2.476 ns before routing, run cts-4, not yet routed), and one NW.b1 marker. The post-route repair does not converge on the long
 store nets in two rounds. The kit's extra DRC rules are left out of the regular sign-off run
 (`decks.extra_rules = false`), as sign-off's release does above 10,000 cells, because two of them
 ran over 80 minutes. The ECO revision and the hand-off views are not started. The block is not
