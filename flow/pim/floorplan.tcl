@@ -3,19 +3,10 @@ set dbu [$block getDbUnitsPerMicron]
 set site_width 0.48
 set row_height 3.78
 
-# synthesized area
-# abc buffers are removed later in this stage, so they are left out of the count
-set cell_area 0.0
-set macro_area 0.0
 set macros {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
-  if {[$master isBlock]} {
-    set macro_area [expr {$macro_area + $area}]
+  if {[[$inst getMaster] isBlock]} {
     lappend macros $inst
-  } elseif {![string match sg13g2_buf_* [$master getName]]} {
-    set cell_area [expr {$cell_area + $area}]
   }
 }
 
@@ -31,25 +22,24 @@ set pair_height [expr {2 * $sram_height + $channel}]
 set field_height [expr {4 * $pair_height + 3 * $back_gap}]
 
 # core outline
-# utilization counts cells and macros over the core, and the aspect ratio is height over width
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect [expr {1.0 / $::env(CORE_ASPECT_RATIO)}]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $aspect / $row_height) * $row_height}]
-
-# the north and south bands need room for the apb registers and the pass-through exit stage
-set band_min 60.0
-set height_needed [expr {$field_height + 2 * $band_min}]
-if {$core_height < $height_needed} {
-  puts "core height [format %.1f $core_height] um is short of the macro field, raised to fit"
-  set core_height [expr {ceil($height_needed / $row_height) * $row_height}]
-}
-set margin $::env(PIM_DIE_MARGIN)
-set core_x [expr {ceil($margin / $site_width) * $site_width}]
-set core_y [expr {ceil($margin / $row_height) * $row_height}]
+# frozen at the first full build's figures (specification, section Floorplan): 549,144 um2 of
+# synthesized cells and 1,540,266 um2 of macros at 52% give 2535.84 x 1587.60 um at 1.6:1.
+# The ECO revision, the abstract and the top floorplan depend on it, so it no longer follows
+# the synthesized area
+set core_width 2535.84
+set core_height 1587.60
+set core_x 10.08
+set core_y 11.34
 set die_width [expr {$core_width + 2 * $core_x}]
 set die_height [expr {$core_height + 2 * $core_y}]
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && ![string match sg13g2_buf_* [$master getName]]} {
+    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+  }
+}
+set macro_area [expr {[llength $macros] * $sram_width * $sram_height}]
 initialize_floorplan \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]] \
