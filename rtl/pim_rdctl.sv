@@ -49,6 +49,7 @@ module pim_rdctl (
   logic            req_valid;
   logic [2:0]      loop_trib;
   logic [2:0]      select_trib;
+  logic [2:0]      address_trib;
   logic            req_start;
   logic            ready_seen;
   logic [9:0]      map;
@@ -65,20 +66,24 @@ module pim_rdctl (
   logic [7:0][13:0] acc;
   logic [7:0][13:0] active_cm;
   logic [7:0][1:0] state_now;
-  logic [7:0]      active_now;
-  logic [7:0][11:0] rp_base;
+  logic [7:0][11:0] rp_now;
   logic [7:0][11:0] fill;
   logic [7:0]      underflow;
   logic [7:0]      fault_found;
   logic [2:0]      check_index;
   logic [9:0]      check_gap;
+  logic            check_passed;
+  logic [2:0]      check_passed_index;
   logic            fault_pending;
   logic [2:0]      fault_trib;
   logic            fault_underflow;
 
   logic            accepted;
   logic            start_selected;
-  logic [11:0]     sel_rp_base;
+  logic            address_start;
+  logic            address_armed;
+  logic            address_active;
+  logic [11:0]     address_rp_base;
   logic [6:0]      row;
   logic [7:0]      even_addr;
   logic [7:0]      odd_addr;
@@ -102,11 +107,15 @@ module pim_rdctl (
     end
   end
 
-  // second copy of the request tributary for the selects, which keeps their load off the hit
-  // decode. it has no reset so that synthesis does not merge the two copies, and its value
-  // only matters while req_valid is set
+  // copies of the request tributary for the selects and for the read address, which keep
+  // their load off the loop's hit decode and off each other. they have no reset, and their
+  // value only matters while req_valid is set. synthesis keeps the three copies apart
   always_ff @(posedge core_clk) begin
     select_trib <= odtu_req_trib;
+  end
+
+  always_ff @(posedge core_clk) begin
+    address_trib <= odtu_req_trib;
   end
 
   assign accepted = req_valid & ready_seen;
@@ -179,6 +188,7 @@ module pim_rdctl (
     logic        armed_start;
     logic        restart;
     logic        check_hit;
+    logic        restarted;
     logic        fault_hit;
     logic        overflow;
     logic [13:0] announced_cm;
@@ -193,6 +203,7 @@ module pim_rdctl (
     logic [4:0]  q_used;
     logic [5:0]  step_short;
     logic [5:0]  step_long;
+    logic [11:0] rp_base;
     logic [11:0] rp_short;
     logic [11:0] rp_long;
     logic [11:0] rp_wrap;
@@ -211,7 +222,7 @@ module pim_rdctl (
 
     assign hit = accepted & (loop_trib == t);
     assign fault_hit = fault_pending & (fault_trib == t);
-    assign check_hit = (check_index == t) & (check_gap >= 10'd256);
+    assign check_hit = check_passed & (check_passed_index == t) & ~restarted;
     assign announced_cm = announce_cm[14 * t +: 14];
     assign announced_q = announce_q[5 * t +: 5];
     assign announced_r = announce_r[14 * t +: 14];
@@ -221,7 +232,6 @@ module pim_rdctl (
 
     assign start_event = hit & req_start & enabled[t];
     assign armed_start = start_event & (state_now[t] == Armed);
-    assign active_now[t] = (state_now[t] == Active) | armed_start;
     assign restart = hold | map_hit[t] | (start_event & (state_now[t] == Fault) & (announced_cm == 14'd0));
 
     // fill check
@@ -239,12 +249,12 @@ module pim_rdctl (
     assign acc_next = start_event ? announced_r : (wrap ? acc_minus[13:0] : acc_plus);
 
     // read pointer, both steps formed beside the loop
-    assign rp_base[t] = armed_start ? {wp[t] - 10'd256, 2'b00} : rp_reg;
+    assign rp_base = armed_start ? {wp[t] - 10'd256, 2'b00} : rp_reg;
     assign q_used = start_event ? announced_q : q_reg;
     assign step_short = two_slot[t] ? {q_used, 1'b0} : {1'b0, q_used};
     assign step_long = step_short + (two_slot[t] ? 6'd2 : 6'd1);
-    assign rp_short = rp_base[t] + {6'd0, step_short};
-    assign rp_long = rp_base[t] + {6'd0, step_long};
+    assign rp_short = rp_base + {6'd0, step_short};
+    assign rp_long = rp_base + {6'd0, step_long};
     assign rp_wrap = start_event ? rp_short : rp_long;
     assign rp_next = wrap ? rp_wrap : rp_short;
 
@@ -289,6 +299,15 @@ module pim_rdctl (
       end
     end
 
+    // a check result taken before a restart of this tributary is dropped
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        restarted <= 1'b0;
+      end else begin
+        restarted <= restart;
+      end
+    end
+
     always_ff @(posedge core_clk or negedge core_rst_n_int) begin
       if (!core_rst_n_int) begin
         restart_wp_reg <= 10'd0;
@@ -323,6 +342,7 @@ module pim_rdctl (
     end
 
     assign acc[t] = acc_reg;
+    assign rp_now[t] = rp_reg;
     assign active_cm[t] = cm_reg;
     assign restart_wp[t] = restart_wp_reg;
     assign enough[t] = enough_reg;
@@ -332,11 +352,17 @@ module pim_rdctl (
   end
 
   // written-since-restart check, one tributary a cycle
+  // the comparison is registered before it sets the tributary's flag, so the flag follows
+  // the write pointer one cycle later
   always_ff @(posedge core_clk or negedge core_rst_n_int) begin
     if (!core_rst_n_int) begin
       check_index <= 3'd0;
+      check_passed <= 1'b0;
+      check_passed_index <= 3'd0;
     end else begin
       check_index <= check_index + 3'd1;
+      check_passed <= check_gap >= 10'd256;
+      check_passed_index <= check_index;
     end
   end
 
@@ -358,23 +384,30 @@ module pim_rdctl (
   assign pipe_fault = fault_pending;
 
   // row addresses from the state before the update
-  assign sel_rp_base = rp_base[select_trib];
-  assign row = sel_rp_base[10:4];
-  assign even_addr = {select_trib[1:0], row[6:1] + {5'd0, row[0]}};
-  assign odd_addr = {select_trib[1:0], row[6:1]};
-  assign bank_read = accepted & active_now[select_trib];
+  // the address path decodes the start on its own copy of the tributary
+  assign address_start = accepted & req_start & enabled[address_trib];
+  assign address_armed = address_start & (state_now[address_trib] == Armed);
+  assign address_active = (state_now[address_trib] == Active) | address_armed;
+  assign address_rp_base = address_armed ? {wp[address_trib] - 10'd256, 2'b00} : rp_now[address_trib];
+  assign row = address_rp_base[10:4];
+  assign even_addr = {address_trib[1:0], row[6:1] + {5'd0, row[0]}};
+  assign odd_addr = {address_trib[1:0], row[6:1]};
+  assign bank_read = accepted & address_active;
 
-  always_ff @(posedge core_clk or negedge core_rst_n_int) begin
-    if (!core_rst_n_int) begin
-      store_b_read <= 4'd0;
-      store_b_addr <= 32'd0;
-    end else begin
-      store_b_read <= {{2{bank_read & select_trib[2]}}, {2{bank_read & ~select_trib[2]}}};
-      if (bank_read && !select_trib[2]) begin
-        store_b_addr[15:0] <= {odd_addr, even_addr};
-      end
-      if (bank_read && select_trib[2]) begin
-        store_b_addr[31:16] <= {odd_addr, even_addr};
+  // one address and read-enable register per bank, each fixed at its own channel end
+  for (genvar b = 0; b < 4; b++) begin : g_bank_address
+    localparam bit Stream = b / 2;
+    localparam bit Odd = b % 2;
+
+    always_ff @(posedge core_clk or negedge core_rst_n_int) begin
+      if (!core_rst_n_int) begin
+        store_b_read[b] <= 1'b0;
+        store_b_addr[8 * b +: 8] <= 8'd0;
+      end else begin
+        store_b_read[b] <= bank_read & (address_trib[2] == Stream);
+        if (bank_read && address_trib[2] == Stream) begin
+          store_b_addr[8 * b +: 8] <= Odd ? odd_addr : even_addr;
+        end
       end
     end
   end
@@ -393,11 +426,11 @@ module pim_rdctl (
   always_ff @(posedge core_clk) begin
     pipe_trib <= select_trib;
     pipe_two_slot <= two_slot[select_trib];
-    pipe_mute <= ~active_now[select_trib];
+    pipe_mute <= ~address_active;
     pipe_acc <= start_selected ? 14'd0 : acc[select_trib];
     pipe_cm <= start_selected ? announce_cm[14 * select_trib +: 14] : active_cm[select_trib];
-    pipe_offset <= sel_rp_base[3:0];
-    pipe_odd_row <= sel_rp_base[4];
+    pipe_offset <= address_rp_base[3:0];
+    pipe_odd_row <= address_rp_base[4];
     pipe_stream <= select_trib[2];
   end
 
