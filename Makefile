@@ -134,7 +134,10 @@ scan-shift:
 
 # picture of the routed block for the records, 900 x 600 pixels
 layout-image:
-	$(PYTHON_EXE) $(CURDIR)/flow/pim/layout_image.py $(REPAIRED_RESULTS)/6_final.gds $(REPAIRED_REPORTS)/final.png
+	PIM_ODB=$(REPAIRED_RESULTS)/6_final.odb PIM_LAYOUT=$(REPAIRED_REPORTS)/final_layout.txt \
+	  $(OPENROAD) $(CURDIR)/flow/pim/layout_dump.tcl
+	$(PIN) $(PYTHON_EXE) $(CURDIR)/flow/pim/layout_image.py $(REPAIRED_REPORTS)/final_layout.txt \
+	  $(REPAIRED_REPORTS)/final.png
 
 # the routed block is timed with the flow's own extracted parasitics
 # both corners run, whatever the first gives

@@ -8,8 +8,9 @@ propagated clocks and extracted parasitics; the DRC of signoff-1 and repair-1 ha
 Hold is the fast-corner figure with ideal clocks before the clock tree, and sign-off's after
 routing. Overflow is from a trial global route of that placement, or from the flow's global
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
-(``make place-image``), and ``runs/final.png`` the routed block of signoff-3, drawn from its GDS by
-``flow/pim/layout_image.py`` (``make layout-image``); both are 900 x 600 pixels.
+(``make place-image``), and ``runs/final.png`` the repaired block of signoff-4, drawn from its database by
+``flow/pim/layout_dump.tcl`` and ``flow/pim/layout_image.py`` (``make layout-image``); both are
+900 x 600 pixels.
 ``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of signoff-4.
 
 .. list-table::
