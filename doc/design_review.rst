@@ -4,7 +4,8 @@ Design review
 
 Each row is a fault of the architecture plan, shown with a case that fails, and the fix that the plan
 took. Rows 11 and 12 record later changes to the architecture, each with the case that the earlier plan
-failed, and rows 13 to 16 come from a second reading of the plan against the requirements. Bench runs are named by their ``+test=`` argument.
+failed, and rows 13 to 16 come from a second reading of the plan against the requirements. Rows 17 to
+21 come from a review of the routed block of run signoff-4 and changed the design after RTL freeze. Bench runs are named by their ``+test=`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +159,42 @@ failed, and rows 13 to 16 come from a second reading of the plan against the req
        and the hold lasts four core cycles after the synchronized release.
      - bench runs ``pointer_just`` and ``vc16c`` with falls 0.02 ns before and after a core edge and a
        request in every cycle around them
+   * - 17
+     - The fill check (an 8:1 select of write and restart pointers, a subtract and a compare) set the
+       tributary's flag in the same cycle. In signoff-4, ``check_index[0]`` drove 462.8 fF with a 1.47 ns
+       slew, and the path to ``g_trib[0].enough_reg`` missed setup by 0.135 ns at the slow corner.
+     - medium
+     - The comparison is registered before it sets the flag, and a result taken in a restart cycle is
+       dropped. No port shows the extra cycle, since a start in IDLE answers 0 or NOM.
+     - bench runs ``workload``, ``reset_sdh``, ``reset_core`` and ``map_change``; sign-off slack of the
+       next full build
+   * - 18
+     - One request tributary register drove both the loop's hit decode and, through the start decode,
+       the read address. Signoff-3's worst path ran from ``loop_trib[0]`` (157.6 fF) to
+       ``store_b_addr[5]``, at -0.069 ns.
+     - medium
+     - The address path has its own copy of the tributary and its own start decode, and synthesis keeps
+       the three copies apart.
+     - bench runs ``back_to_back`` and ``workload``; sign-off slack of the next full build
+   * - 19
+     - Synthesis merged the equal read-address and read-enable bits of the two banks of a stream, so one
+       flop drove eight macro pins in two channels across a row of macros: ``B_ADDR[6]`` of bank 3 at
+       0.765 ns against the macro's 0.595 ns in signoff-4, and ``B_ADDR[2]`` at 1.79 ns behind a detour.
+     - medium
+     - One register set per bank, kept apart through synthesis and fixed at its channel end. The flow
+       repairs the store nets against 70% of the macro's input slew limit.
+     - sign-off electrical check of the next full build
+   * - 20
+     - Shift constraints waived hold between every pair of clocks, so the chain's steps through the
+       lockup latches were not timed for hold (no path found from ``scan_lockup0``).
+     - medium
+     - Hold is waived only into the D pins of the functional crossing endpoints and at ports against a
+       clock other than the capturing one. On signoff-4's block at the fast corner the latch steps time at
+       +0.243 ns (into the latch) and +20.2 ns (out of it).
+     - sign-off slack in shift mode; run record of the shift constraints
+   * - 21
+     - The outline was recomputed from the synthesized area at every run, so a report-driven RTL change
+       would have moved every macro and pin that the ECO revision, the abstract and the top depend on.
+     - medium
+     - The outline is frozen as numbers in the floorplan script, the die of run signoff-4.
+     - sign-off goal ``die_area_um2`` and the own floorplan check

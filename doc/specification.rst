@@ -650,6 +650,11 @@ is the carry-out of one adder fed by a 3:2 compressor of ``acc``, ``r`` and ``-P
 ``rp + M*q`` and ``rp + M*(q+1)`` are formed beside it and selected by ``wrap``. The request register and
 the state flops share one clock leaf group to keep skew out of the loop.
 
+The request tributary is registered three times at the pins. One copy drives only the loop's hit decode.
+A second drives the selects of the state that goes with the request, and a third forms the row
+addresses, the bank read enables and the mute flag, with its own decode of the start in ARMED. Neither
+the loop nor the address path then drives the other's fanout, and synthesis keeps the copies apart.
+
 The loop must fit ``7.348 - 0.22 = 7.128`` ns with its cell delays derated by 5%. The delays below are
 from the slow Liberty at 0.15 ns input slew and 8 to 15 fF of load.
 
@@ -731,7 +736,9 @@ ACTIVE (11) and FAULT (10). At an accepted start request of an enabled tributary
 
 A disabled or unused tributary stays in IDLE, and its start requests change nothing. The bytes written
 since the restart are counted from the write pointer at the restart, in a counter that
-saturates at T. A pointer difference would wrap at 4096 bytes, while a VC-4-16c writes 29219 bytes in
+saturates at T. The count is compared with T for one tributary per cycle, and the comparison is
+registered before it sets the tributary's flag, so the flag is set at most nine cycles after the write
+pointer passes T. A comparison taken in the cycle of a restart is dropped. A pointer difference would wrap at 4096 bytes, while a VC-4-16c writes 29219 bytes in
 one server frame. A restart puts the tributary in IDLE with the current ``wp_sync`` as its restart point.
 It happens after a core reset, while the core sees the sdh domain in reset and for four core cycles
 after, when a map change alters the tributary's enable bit or its stream's mode, and at the end of
@@ -919,7 +926,10 @@ transport registers at edge 5 give up to 0.3 ns to that late clock. At the fast 
 more than 1.3 ns to spare.
 
 Port B's address, ``MEN`` and ``REN`` are launched at edge 2 from the registers at the east end of each
-channel and are shared by the four macros of a bank. Their setup slack is about 4 ns. Hold is fixed on
+channel and are shared by the four macros of a bank. Each bank has its own registers, kept apart
+through synthesis, since equal bits of the two banks of a stream would otherwise merge into one flop
+that drives eight pins in two channels across a row of macros. The flow repairs these nets against
+70% of the macro's input slew limit, which leaves room for the routed wire along the channel. Their setup slack is about 4 ns. Hold is fixed on
 the shared trunk with delay cells, since the requirement reaches 1.38 ns at the slow corner.
 
 Write path
@@ -1107,10 +1117,12 @@ Floorplan
 Core size
 ---------
 
-The core is sized from the synthesized netlist. The plan's first cut assumed 0.60 mm2 of standard
+The core was sized from the synthesized netlist. The plan's first cut assumed 0.60 mm2 of standard
 cells. The synthesis of the RTL at commit f22992b (``PTR_LANES = 8``) gives 0.549 mm2 of standard cells
-once the buffers and ties that placement replaces are set aside, and the floorplan script recomputes
-the core from that figure at every run.
+once the buffers and ties that placement replaces are set aside. The outline derived from that figure
+is now frozen as numbers in the floorplan script (core 2535.84 x 1587.60 um at (10.08, 11.34) um, die
+2556.00 x 1610.28 um, 4.116 mm2), because the ECO revision, the abstract and the top floorplan depend on
+it. A later RTL change moves no macro and no pin.
 
 .. list-table:: Core area
    :header-rows: 1
@@ -1328,6 +1340,13 @@ synchronizer passes its pin straight through, because a 0 shifted through a sync
 would otherwise clear the whole domain, chain included. The scan ports are declared in the RTL with
 ``scan_out`` tied low and are connected when the chains are stitched after placement. A shift
 simulation through every chain is the project's own test.
+
+In shift the three clocks come from one source in phase, so the steps of a chain from one domain to the
+next, through the lockup latches, are timed for setup and hold like paths within one clock. Hold is
+waived only from another clock into the D pins of the functional crossing endpoints (the synchronizers'
+first stages and the qualified registers), which no scan flop takes while ``scan_en`` is 1 and whose
+hold the library checks regardless of the scan enable, and at ports against a clock other than the one
+that captures or launches their data.
 
 ECO revision
 ============
