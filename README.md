@@ -77,8 +77,8 @@ Open, each in `signoff/pending` with its figure and run: setup at -0.135 ns on 8
 reads 2.476 ns before routing, run cts-4, not yet routed), and one NW.b1 marker. The post-route repair does not converge on the long
 store nets in two rounds. The kit's extra DRC rules are left out of the regular sign-off run
 (`decks.extra_rules = false`), as sign-off's release does above 10,000 cells, because two of them
-ran over 80 minutes. The ECO revision and the hand-off views are not started. The block is not
-signed off.
+ran over 80 minutes. The ECO revision is not started. The hand-off views (`make views`) have been
+built and checked only from the routed block of signoff-4. The block is not signed off.
 
 The plan was changed in two places, each recorded in the design review document: the
 tributary map travels from pclk to the core domain and from there to the sdh domain, so that
@@ -98,8 +98,9 @@ the Cm engine through the fill difference, which already contains every justific
 | `tests/floorplan_check/` | floorplan and scan target check on the placed or routed database |
 | `tests/scan_shift/` | shift simulation through every chain of the routed netlist (Icarus) |
 | `tests/clock_skew/` | insertion delay, skew, port registers and capture windows of core_clk |
+| `tests/views_check/` | the hand-off views held to each other (ports, directions, pin edges and layers) |
 | `constraints/` | SDC for the `func` and `shift` modes |
-| `flow/` | flow settings and Tcl scripts by stage (floorplan, pins, grid, scan, placement, clock tree, routing, post-route repair, pictures) |
+| `flow/` | flow settings and Tcl scripts by stage (floorplan, pins, grid, scan, placement, clock tree, routing, post-route repair, pictures, hand-off views) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records, layout picture |
 
@@ -126,7 +127,8 @@ the timing report and picture), `make route-trial` (a trial global route of the 
 `make finish` (routing, fill, final report and GDS), `make repair` (two rounds of post-route
 repair against sign-off's parasitics), `make final-checks` (skew and insertion delay on the routed block, the
 scan shift simulation, the floorplan and scan check, the model self-test and the four-state
-reset simulation), and `make model` (regenerates the bench cases).
+reset simulation), `make model` (regenerates the bench cases), and `make views` and `make views-eco`
+(the hand-off views of each revision, integration notes, section Hand-off views).
 
 `make signoff` rebuilds the block from an empty build folder to GDS, repairs it after routing in
 two rounds (`make repair`), runs `signoff run signoff/pim.toml` in both modes at every corner on
