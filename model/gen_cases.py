@@ -157,101 +157,97 @@ def just():
 
 
 def alarm():
-    builder = Builder("alarm", 26, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+    builder = Builder("alarm", 17, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
 
     # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
     for g in (0, 4, 8, 12):
-        builder.send(g, range(4, 10), AIS_WORD)
-    builder.expect(5, 0, state="NORM")
-    builder.expect(6, 0, state="AIS")
-    builder.expect(6, 4, state="AISC")
-    builder.expect(11, 0, state="AIS", event="new")
-    builder.expect(12, 0, state="NORM", resync=True, cur=50)
-    builder.expect(12, 12, state="CONC")
-    builder.send(8, range(15, 18), AIS_WORD)
-    builder.expect(17, 8, state="AISC")
-    builder.expect(20, 8, state="CONC")
+        builder.send(g, range(3, 8), AIS_WORD)
+    builder.expect(4, 0, state="NORM")
+    builder.expect(5, 0, state="AIS")
+    builder.expect(5, 4, state="AISC")
+    builder.expect(9, 0, state="AIS", event="new")
+    builder.expect(10, 0, state="NORM", resync=True, cur=50)
+    builder.expect(10, 12, state="CONC")
+    builder.send(8, range(11, 14), AIS_WORD)
+    builder.expect(13, 8, state="AISC")
+    builder.expect(16, 8, state="CONC")
 
     # tributary 1: AIS on the pointer AU-4 alone, back by NDF to a new offset
-    builder.send(1, range(4, 8), AIS_WORD)
-    builder.ndf_jump(1, 8, 123)
-    builder.expect(6, 1, state="AIS")
-    builder.expect(8, 1, state="NORM", event="ndf", cur=123)
-    builder.send(9, range(11, 14), AIS_WORD)
-    builder.ndf_jump(1, 14, 345)
-    builder.expect(14, 1, event="ndf", cur=345)
-    builder.expect(13, 9, state="AISC")
-    builder.expect(16, 9, state="CONC")
+    builder.send(1, range(3, 7), AIS_WORD)
+    builder.ndf_jump(1, 7, 123)
+    builder.expect(5, 1, state="AIS")
+    builder.expect(7, 1, state="NORM", event="ndf", cur=123)
+    builder.send(9, range(10, 13), AIS_WORD)
+    builder.ndf_jump(1, 13, 345)
+    builder.expect(13, 1, event="ndf", cur=345)
+    builder.expect(12, 9, state="AISC")
+    builder.expect(15, 9, state="CONC")
 
     # tributary 2: LOP, one valid pointer that does not count, then recovery
-    builder.send_invalid(2, range(4, 12))
-    builder.send_invalid(2, [13])
-    builder.expect(10, 2, state="NORM")
-    builder.expect(11, 2, state="LOP")
-    builder.expect(15, 2, state="LOP")
-    builder.expect(16, 2, state="NORM", resync=True, cur=700)
+    builder.send_invalid(2, range(3, 11))
+    builder.send_invalid(2, [12])
+    builder.expect(9, 2, state="NORM")
+    builder.expect(10, 2, state="LOP")
+    builder.expect(14, 2, state="LOP")
+    builder.expect(15, 2, state="NORM", resync=True, cur=700)
 
     # tributary 3: NDF with an invalid offset, 7 invalid pointers, 2 AIS frames
-    builder.send(3, [5], pointer_word(900, ndf=NDF_ENABLED))
-    builder.send_invalid(3, range(8, 15))
-    builder.send(3, [18, 19], AIS_WORD)
-    builder.expect(5, 3, event="inv", state="NORM", cur=5)
-    builder.expect(14, 3, state="NORM")
-    for f in range(4, 26):
+    builder.send(3, [4], pointer_word(900, ndf=NDF_ENABLED))
+    builder.send_invalid(3, range(6, 13))
+    builder.send(3, [14, 15], AIS_WORD)
+    builder.expect(4, 3, event="inv", state="NORM", cur=5)
+    builder.expect(12, 3, state="NORM")
+    for f in range(3, 17):
         builder.expect(f, 3, state="NORM", cur=5)
-    builder.send(7, range(9, 12), AIS_WORD)
-    builder.expect(11, 7, state="AISC")
-    builder.expect(14, 7, state="CONC")
+    builder.send(7, range(8, 11), AIS_WORD)
+    builder.expect(10, 7, state="AISC")
+    builder.expect(13, 7, state="CONC")
 
-    # tributary 4: AISC on one member, no resync on return
-    builder.send(20, range(4, 10), AIS_WORD)
-    builder.expect(6, 20, state="AISC")
-    builder.expect(12, 20, state="CONC")
+    # tributary 4: AIS, AIS to LOP after 8 invalid pointers, back by NDF
+    builder.send(16, range(3, 6), AIS_WORD)
+    builder.send_invalid(16, range(6, 14))
+    builder.ndf_jump(4, 14, 0)
+    builder.expect(5, 16, state="AIS")
+    builder.expect(12, 16, state="AIS")
+    builder.expect(13, 16, state="LOP")
+    builder.expect(14, 16, state="NORM", event="ndf", cur=0)
 
     # tributary 5: LOPC on one member, an AIS in between does not count
-    builder.send_invalid(25, range(4, 12))
-    builder.send(25, [12], AIS_WORD)
-    builder.send_invalid(25, [13])
-    builder.expect(11, 25, state="LOPC")
-    builder.expect(15, 25, state="LOPC")
-    builder.expect(16, 25, state="CONC")
-    builder.justify(5, 19, ACT_POSITIVE)
-    builder.expect(19, 17, event="inc", cur=431)
+    builder.send_invalid(25, range(3, 11))
+    builder.send(25, [11], AIS_WORD)
+    builder.send_invalid(25, [12])
+    builder.expect(10, 25, state="LOPC")
+    builder.expect(14, 25, state="LOPC")
+    builder.expect(15, 25, state="CONC")
+    builder.justify(5, 16, ACT_POSITIVE)
+    builder.expect(16, 17, event="inc", cur=431)
 
     # tributary 6: LOPC to AISC on one member, AISC to LOPC on another
-    builder.send_invalid(30, range(4, 12))
-    builder.send(30, range(12, 15), AIS_WORD)
-    builder.send(22, range(4, 7), AIS_WORD)
-    builder.send_invalid(22, range(7, 15))
-    builder.expect(11, 30, state="LOPC")
-    builder.expect(14, 30, state="AISC")
-    builder.expect(6, 22, state="AISC")
-    builder.expect(14, 22, state="LOPC")
-    builder.expect(17, 22, state="CONC")
-    builder.expect(17, 30, state="CONC")
+    builder.send_invalid(30, range(3, 11))
+    builder.send(30, range(11, 14), AIS_WORD)
+    builder.send(22, range(3, 6), AIS_WORD)
+    builder.send_invalid(22, range(6, 14))
+    builder.expect(10, 30, state="LOPC")
+    builder.expect(13, 30, state="AISC")
+    builder.expect(5, 22, state="AISC")
+    builder.expect(13, 22, state="LOPC")
+    builder.expect(16, 22, state="CONC")
+    builder.expect(16, 30, state="CONC")
 
-    # tributary 7: LOP to AIS, AIS to LOP, back by NDF
-    builder.send_invalid(19, range(4, 12))
-    builder.send(19, range(12, 15), AIS_WORD)
-    builder.send_invalid(19, range(15, 23))
-    builder.ndf_jump(7, 23, 0)
-    builder.expect(11, 19, state="LOP")
-    builder.expect(14, 19, state="AIS")
-    builder.expect(21, 19, state="AIS")
-    builder.expect(22, 19, state="LOP")
-    builder.expect(23, 19, state="NORM", event="ndf", cur=0)
+    # tributary 7: LOP, LOP to AIS, back by three valid pointers
+    builder.send_invalid(19, range(3, 11))
+    builder.send(19, range(11, 14), AIS_WORD)
+    builder.expect(10, 19, state="LOP")
+    builder.expect(13, 19, state="AIS")
+    builder.expect(15, 19, state="AIS")
+    builder.expect(16, 19, state="NORM", resync=True, cur=777)
 
     # three AIS frames on the remaining members, each back to CONC
-    for g, first in ((5, 11), (13, 11), (6, 4), (10, 4), (14, 4), (11, 9), (15, 9), (21, 4), (29, 4), (26, 4),
-                     (23, 4), (27, 4), (31, 4), (24, 14), (28, 14)):
+    for g, first in ((5, 10), (13, 10), (6, 3), (10, 3), (14, 3), (11, 8), (15, 8), (20, 3), (24, 3), (28, 3),
+                     (21, 3), (29, 3), (26, 3), (23, 3), (27, 3), (31, 3)):
         builder.send(g, range(first, first + 3), AIS_WORD)
         builder.expect(first + 2, g, state="AISC")
         builder.expect(first + 5, g, state="CONC")
-
-    # tributary 4: AIS on its pointer as well, back by three valid pointers
-    builder.send(16, range(14, 17), AIS_WORD)
-    builder.expect(16, 16, state="AIS")
-    builder.expect(19, 16, state="NORM", resync=True, cur=150)
     return builder
 
 

@@ -2256,8 +2256,6 @@ module pim_tb;
     frames_to_run = frames;
 
     // stop in the frame after the last pointer event to save run time
-    if (test_name == "pointer_alarm" && frames_to_run > 24)
-      frames_to_run = 24;
     if (test_name == "pointer_just" && frames_to_run > 15)
       frames_to_run = 15;
     if (test_name == "vc16c" && frames_to_run > 11)
