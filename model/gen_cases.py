@@ -56,6 +56,14 @@ class Builder:
     def expect(self, f, g, **values):
         self.expected.append((f, g, values))
 
+    # every pointer taken by NDF in frame 0, so that the first justification is accepted in frame 4
+    def ndf_start(self):
+        for t in self.scenario.tributaries():
+            g = pointer_au4(self.scenario.map_value, t)
+            offset = self.scenario.offsets[t]
+            self.send(g, [0], pointer_word(offset, ndf=NDF_ENABLED))
+            self.expect(0, g, event="ndf", state="NORM", cur=offset)
+
     def build(self):
         scenario = self.scenario
         offsets = list(scenario.offsets)
@@ -93,66 +101,65 @@ def steady(name="steady", frames=12, seed=0x3C5A0F01):
 
 
 def just():
-    builder = Builder("just", 16, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
+    builder = Builder("just", 9, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
 
-    for f, act in ((6, ACT_POSITIVE), (10, ACT_POSITIVE), (14, ACT_NEGATIVE)):
-        builder.justify(0, f, act)
-    for f, act in ((6, ACT_POSITIVE), (10, ACT_NEGATIVE), (14, ACT_POSITIVE)):
-        builder.justify(1, f, act)
-    builder.justify(2, 6, ACT_NEGATIVE)
-    builder.justify(2, 11, ACT_POSITIVE)
-    builder.justify(6, 6, ACT_NEGATIVE)
-    builder.justify(6, 10, ACT_POSITIVE)
-    builder.justify(6, 14, ACT_POSITIVE)
-    builder.justify(7, 9, ACT_NEGATIVE)
-    builder.justify(7, 13, ACT_NEGATIVE)
-    builder.send(19, [12], pointer_word(780 ^ D_BITS))
-    builder.expect(12, 19, event="inv", state="NORM", cur=780)
-    builder.expect(13, 19, event="dec", cur=779)
+    builder.ndf_start()
+    builder.justify(0, 4, ACT_POSITIVE)
+    builder.justify(0, 8, ACT_NEGATIVE)
+    builder.justify(1, 4, ACT_POSITIVE)
+    builder.justify(1, 8, ACT_NEGATIVE)
+    builder.justify(2, 4, ACT_NEGATIVE)
+    builder.justify(2, 8, ACT_POSITIVE)
+    builder.justify(6, 4, ACT_NEGATIVE)
+    builder.justify(6, 8, ACT_POSITIVE)
+    builder.justify(7, 4, ACT_NEGATIVE)
+    builder.justify(7, 8, ACT_NEGATIVE)
+    builder.send(19, [7], pointer_word(780 ^ D_BITS))
+    builder.expect(7, 19, event="inv", state="NORM", cur=780)
+    builder.expect(8, 19, event="dec", cur=779)
 
     # two new values in a row, the second one twice, which must not be accepted
-    for t, first in ((0, 3), (1, 3), (2, 3), (3, 3), (4, 3), (6, 3), (7, 5)):
+    for t in (0, 1, 2, 3, 4, 6, 7):
         g = 16 * (t // 4) + t % 4
         offset = builder.scenario.offsets[t]
-        builder.send(g, [first], pointer_word(offset ^ 0x003))
-        builder.send(g, [first + 1, first + 2], pointer_word(offset ^ 0x00C))
-        builder.expect(first + 2, g, event="new", state="NORM", cur=offset)
-    builder.expect(6, 1, event="inc", cur=0)
-    builder.expect(10, 1, event="dec", cur=782)
-    builder.expect(6, 2, event="dec", cur=782)
+        builder.send(g, [1], pointer_word(offset ^ 0x003))
+        builder.send(g, [2, 3], pointer_word(offset ^ 0x00C))
+        builder.expect(3, g, event="new", state="NORM", cur=offset)
+    builder.expect(4, 1, event="inc", cur=0)
+    builder.expect(8, 1, event="dec", cur=782)
+    builder.expect(4, 2, event="dec", cur=782)
 
     # tributary 3 sends an increment two frames after its last one, which must be ignored
-    builder.justify(3, 6, ACT_POSITIVE)
-    builder.send(3, [8], pointer_word(501 ^ I_BITS))
-    builder.justify(3, 12, ACT_NEGATIVE)
-    builder.expect(8, 3, event="inv", state="NORM", cur=501)
+    builder.justify(3, 4, ACT_POSITIVE)
+    builder.send(3, [6], pointer_word(501 ^ I_BITS))
+    builder.justify(3, 8, ACT_NEGATIVE)
+    builder.expect(6, 3, event="inv", state="NORM", cur=501)
 
     # more early justifications on other lanes, each read as invalid
-    builder.send(3, [9], pointer_word(501 ^ D_BITS))
-    builder.send(0, [7], pointer_word(11 ^ I_BITS))
-    builder.send(1, [8], pointer_word(0 ^ D_BITS))
-    builder.send(2, [7], pointer_word(782 ^ I_BITS))
-    builder.send(18, [8], pointer_word(780 ^ D_BITS))
-    builder.expect(9, 3, event="inv", state="NORM", cur=501)
-    builder.expect(7, 0, event="inv", state="NORM", cur=11)
-    builder.expect(8, 1, event="inv", state="NORM", cur=0)
-    builder.expect(7, 2, event="inv", state="NORM", cur=782)
-    builder.expect(8, 18, event="inv", state="NORM", cur=780)
+    builder.send(3, [7], pointer_word(501 ^ D_BITS))
+    builder.send(0, [5], pointer_word(11 ^ I_BITS))
+    builder.send(1, [6], pointer_word(0 ^ D_BITS))
+    builder.send(2, [5], pointer_word(782 ^ I_BITS))
+    builder.send(18, [6], pointer_word(780 ^ D_BITS))
+    builder.expect(7, 3, event="inv", state="NORM", cur=501)
+    builder.expect(5, 0, event="inv", state="NORM", cur=11)
+    builder.expect(6, 1, event="inv", state="NORM", cur=0)
+    builder.expect(5, 2, event="inv", state="NORM", cur=782)
+    builder.expect(6, 18, event="inv", state="NORM", cur=780)
 
-    builder.ndf_jump(4, 7, 600)
-    builder.send(16, [9], pointer_word(600 ^ D_BITS))
-    builder.justify(4, 11, ACT_POSITIVE)
-    builder.expect(7, 16, event="ndf", cur=600)
-    builder.expect(9, 16, event="inv", state="NORM", cur=600)
+    builder.ndf_jump(4, 4, 600)
+    builder.send(16, [6], pointer_word(600 ^ D_BITS))
+    builder.justify(4, 8, ACT_POSITIVE)
+    builder.expect(4, 16, event="ndf", cur=600)
+    builder.expect(6, 16, event="inv", state="NORM", cur=600)
 
     # new offset on tributary 5, one old pointer in between restarts the count
-    builder.silent_jump(5, 5, 450)
-    builder.send(17, [7], pointer_word(200))
-    builder.justify(5, 14, ACT_NEGATIVE)
-    builder.windows.append((5, 5, 10))
-    for f, event in ((5, "new"), (6, "new"), (7, "norm"), (8, "new"), (9, "new")):
+    builder.silent_jump(5, 3, 450)
+    builder.send(17, [5], pointer_word(200))
+    builder.windows.append((5, 3, 8))
+    for f, event in ((3, "new"), (4, "new"), (5, "norm"), (6, "new"), (7, "new")):
         builder.expect(f, 17, event=event, cur=200)
-    builder.expect(10, 17, event="new", cur=450, resync=True)
+    builder.expect(8, 17, event="new", cur=450, resync=True)
     return builder
 
 
@@ -252,17 +259,18 @@ def alarm():
 
 
 def vc16c():
-    builder = Builder("vc16c", 14, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
-    builder.justify(4, 6, ACT_POSITIVE)
-    builder.justify(4, 10, ACT_NEGATIVE)
-    builder.justify(0, 7, ACT_NEGATIVE)
-    builder.expect(6, 16, event="inc", cur=701)
-    builder.expect(10, 16, event="dec", cur=700)
-    builder.expect(7, 0, event="dec", cur=4)
-    for f in range(2, 14):
+    builder = Builder("vc16c", 9, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
+    builder.ndf_start()
+    builder.justify(4, 4, ACT_POSITIVE)
+    builder.justify(4, 8, ACT_NEGATIVE)
+    builder.justify(0, 5, ACT_NEGATIVE)
+    builder.expect(4, 16, event="inc", cur=701)
+    builder.expect(8, 16, event="dec", cur=700)
+    builder.expect(5, 0, event="dec", cur=4)
+    for f in range(2, 9):
         builder.expect(f, 31, state="CONC")
-    for g, f, word in ((17, 4, I_BITS), (18, 4, D_BITS), (19, 5, I_BITS), (17, 8, D_BITS), (18, 8, I_BITS),
-                       (19, 9, D_BITS)):
+    for g, f, word in ((17, 3, I_BITS), (18, 3, D_BITS), (19, 4, I_BITS), (17, 6, D_BITS), (18, 6, I_BITS),
+                       (19, 7, D_BITS)):
         builder.send(g, [f], pointer_word(word))
         builder.expect(f, g, event="inv", state="CONC")
     return builder

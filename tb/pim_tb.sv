@@ -728,7 +728,10 @@ module pim_tb;
       frame_requests[t] = request_index[t];
     if (start) begin
       request_index[t] = 0;
-      frame_requests[t] = forced ? FAST_FRAME_REQUESTS * ts_in(core_map, t) : frame_length(t);
+      // a forced two-slot frame runs 8 requests longer, so that its next start comes after that of the
+      // single-slot tributary forced just before it, which can then be chased again at once
+      frame_requests[t] = forced ? FAST_FRAME_REQUESTS * ts_in(core_map, t) + 8 * (ts_in(core_map, t) - 1) :
+                          frame_length(t);
       last_start_cycle[t] = drive_cycle;
       starts_issued[t]++;
       if (!forced)
@@ -2254,12 +2257,6 @@ module pim_tb;
     endcase
     load_scenario(scenario);
     frames_to_run = frames;
-
-    // stop in the frame after the last pointer event to save run time
-    if (test_name == "pointer_just" && frames_to_run > 15)
-      frames_to_run = 15;
-    if (test_name == "vc16c" && frames_to_run > 11)
-      frames_to_run = 11;
     mapper_reset();
     checker_reset();
     driver_reset();
