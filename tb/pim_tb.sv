@@ -2163,7 +2163,9 @@ module pim_tb;
     core_map = map_fields(16'hFF00);
     schedule = SCHEDULE_REGULAR;
 
-    wait_stream(2, ALARM_ROW + 2, 0);
+    // LOP clears at row 3, word 24 of frame 2, and the W1C steps below are over long before the alarm
+    // read of row 6
+    wait_stream(2, 4, 0);
     apb_expect(ADDR_LOP, 32'h0);
     apb_expect(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
     apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF, 4'b0010);
