@@ -164,20 +164,20 @@ def just():
 
 
 def alarm():
-    builder = Builder("alarm", 17, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+    builder = Builder("alarm", 19, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
 
     # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
     for g in (0, 4, 8, 12):
-        builder.send(g, range(3, 8), AIS_WORD)
+        builder.send(g, range(3, 7), AIS_WORD)
     builder.expect(4, 0, state="NORM")
     builder.expect(5, 0, state="AIS")
     builder.expect(5, 4, state="AISC")
-    builder.expect(9, 0, state="AIS", event="new")
-    builder.expect(10, 0, state="NORM", resync=True, cur=50)
-    builder.expect(10, 12, state="CONC")
-    builder.send(8, range(11, 14), AIS_WORD)
-    builder.expect(13, 8, state="AISC")
-    builder.expect(16, 8, state="CONC")
+    builder.expect(8, 0, state="AIS", event="new")
+    builder.expect(9, 0, state="NORM", resync=True, cur=50)
+    builder.expect(9, 12, state="CONC")
+    builder.send(8, range(10, 13), AIS_WORD)
+    builder.expect(12, 8, state="AISC")
+    builder.expect(15, 8, state="CONC")
 
     # tributary 1: AIS on the pointer AU-4 alone, back by NDF to a new offset
     builder.send(1, range(3, 7), AIS_WORD)
@@ -204,7 +204,7 @@ def alarm():
     builder.send(3, [14, 15], AIS_WORD)
     builder.expect(4, 3, event="inv", state="NORM", cur=5)
     builder.expect(12, 3, state="NORM")
-    for f in range(3, 17):
+    for f in range(3, 19):
         builder.expect(f, 3, state="NORM", cur=5)
     builder.send(7, range(8, 11), AIS_WORD)
     builder.expect(10, 7, state="AISC")
@@ -241,13 +241,13 @@ def alarm():
     builder.expect(16, 22, state="CONC")
     builder.expect(16, 30, state="CONC")
 
-    # tributary 7: LOP, LOP to AIS, back by three valid pointers
+    # tributary 7: LOP, LOP to AIS, back by NDF
     builder.send_invalid(19, range(3, 11))
     builder.send(19, range(11, 14), AIS_WORD)
+    builder.ndf_jump(7, 14, 0)
     builder.expect(10, 19, state="LOP")
     builder.expect(13, 19, state="AIS")
-    builder.expect(15, 19, state="AIS")
-    builder.expect(16, 19, state="NORM", resync=True, cur=777)
+    builder.expect(14, 19, state="NORM", event="ndf", cur=0)
 
     # three AIS frames on the remaining members, each back to CONC
     for g, first in ((5, 10), (13, 10), (6, 3), (10, 3), (14, 3), (11, 8), (15, 8), (20, 3), (24, 3), (28, 3),
