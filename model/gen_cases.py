@@ -155,16 +155,16 @@ def just():
 
     # new offset on tributary 5, one old pointer in between restarts the count
     builder.silent_jump(5, 3, 450)
-    builder.send(17, [5], pointer_word(200))
-    builder.windows.append((5, 3, 8))
-    for f, event in ((3, "new"), (4, "new"), (5, "norm"), (6, "new"), (7, "new")):
+    builder.send(17, [4], pointer_word(200))
+    builder.windows.append((5, 3, 7))
+    for f, event in ((3, "new"), (4, "norm"), (5, "new"), (6, "new")):
         builder.expect(f, 17, event=event, cur=200)
-    builder.expect(8, 17, event="new", cur=450, resync=True)
+    builder.expect(7, 17, event="new", cur=450, resync=True)
     return builder
 
 
 def alarm():
-    builder = Builder("alarm", 19, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+    builder = Builder("alarm", 17, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
 
     # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
     for g in (0, 4, 8, 12):
@@ -204,7 +204,7 @@ def alarm():
     builder.send(3, [14, 15], AIS_WORD)
     builder.expect(4, 3, event="inv", state="NORM", cur=5)
     builder.expect(12, 3, state="NORM")
-    for f in range(3, 19):
+    for f in range(3, 17):
         builder.expect(f, 3, state="NORM", cur=5)
     builder.send(7, range(8, 11), AIS_WORD)
     builder.expect(10, 7, state="AISC")

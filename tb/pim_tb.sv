@@ -1868,10 +1868,11 @@ module pim_tb;
     bring_up(skew);
     wait_stream(frames_to_run - 1, ALARM_ROW + 1, 0);
     check_justification_counters();
+    // a tributary that returned to service in the frame before the last must be running again
     running = 8'h0;
     for (int t = 0; t < 8; t++)
       running[t] = enabled_in(core_map, t) && service_at(frames_to_run - 1, t) == 2'b01 &&
-                   service_at(frames_to_run - 2, t) == 2'b01 && service_at(frames_to_run - 3, t) == 2'b01;
+                   service_at(frames_to_run - 2, t)[0];
     finish_checks(running, 500);
     for (int t = 0; t < 8; t++)
       if (enabled_in(core_map, t) && alignments[t] == 0)
