@@ -97,7 +97,7 @@ class Builder:
 # J1 of every tributary lies in the first row of the period, so that all of them start writing right
 # after acquisition; offsets at the ends of the range are in just and alarm
 def steady(name="steady", frames=12, seed=0x3C5A0F01):
-    return Builder(name, frames, 0xFF00, [0, 17, 1, 9, 4, 23, 12, 2], seed)
+    return Builder(name, frames, 0xFF00, [0, 17, 1, 9, 4, 23, 40, 2], seed)
 
 
 def just():
@@ -277,7 +277,7 @@ def vc16c():
 
 
 def reset():
-    return Builder("reset", 16, 0xFF01, [6, 0, 0, 0, 0, 14, 1, 8], 0x3C5A0F05)
+    return Builder("reset", 16, 0xFF01, [6, 0, 0, 0, 0, 14, 1, 391], 0x3C5A0F05)
 
 
 SCENARIOS = [steady, just, alarm, vc16c, reset]
