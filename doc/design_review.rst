@@ -126,7 +126,7 @@ failed, and rows 13 to 16 come from a second reading of the plan against the req
      - The design already sends, in the JC word of each start, the Cm of the server frame that the next
        start begins, and holds that Cm with its ``q`` and ``r`` until then.
      - the bench's demapper check in every run, which decodes each JC word and counts the data words of
-       the following frame while Cm changes (81 changes in ``pointer_just``)
+       the following frame while Cm changes (31 changes in ``pointer_just``, run bench-time)
    * - 14
      - The extractor dropped the POH column with the fixed stuff, so J1, B3, C2, G1, F2, H4, F3, K3 and
        N1 of every frame were lost, and the far end could not restore the path overhead. A model with

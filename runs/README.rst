@@ -11,6 +11,8 @@ route. ``runs/place.png`` is the placement picture of place-6, written by ``flow
 (``make place-image``), and ``runs/final.png`` the routed block of signoff-3, drawn from its GDS by
 ``flow/pim/layout_image.py`` (``make layout-image``); both are 900 x 600 pixels.
 ``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of signoff-4.
+Run bench-time (``runs/bench_time.rst``) measured the bench's eleven runs against their 40 s budget
+and is not a flow run, so it has no row below.
 
 .. list-table::
    :header-rows: 1
