@@ -56,6 +56,14 @@ class Builder:
     def expect(self, f, g, **values):
         self.expected.append((f, g, values))
 
+    # every pointer taken by NDF in frame 0, so that the first justification is accepted in frame 4
+    def ndf_start(self):
+        for t in self.scenario.tributaries():
+            g = pointer_au4(self.scenario.map_value, t)
+            offset = self.scenario.offsets[t]
+            self.send(g, [0], pointer_word(offset, ndf=NDF_ENABLED))
+            self.expect(0, g, event="ndf", state="NORM", cur=offset)
+
     def build(self):
         scenario = self.scenario
         offsets = list(scenario.offsets)
@@ -86,192 +94,190 @@ class Builder:
         return scenario
 
 
+# J1 of every tributary lies in the first row of the period, so that all of them start writing right
+# after acquisition; offsets at the ends of the range are in just and alarm
 def steady(name="steady", frames=12, seed=0x3C5A0F01):
-    return Builder(name, frames, 0xFF00, [0, 782, 1, 391, 522, 100, 781, 261], seed)
+    return Builder(name, frames, 0xFF00, [0, 17, 1, 9, 4, 23, 40, 2], seed)
 
 
 def just():
-    builder = Builder("just", 16, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
+    builder = Builder("just", 9, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
 
-    for f, act in ((6, ACT_POSITIVE), (10, ACT_POSITIVE), (14, ACT_NEGATIVE)):
-        builder.justify(0, f, act)
-    for f, act in ((6, ACT_POSITIVE), (10, ACT_NEGATIVE), (14, ACT_POSITIVE)):
-        builder.justify(1, f, act)
-    builder.justify(2, 6, ACT_NEGATIVE)
-    builder.justify(2, 11, ACT_POSITIVE)
-    builder.justify(6, 6, ACT_NEGATIVE)
-    builder.justify(6, 10, ACT_POSITIVE)
-    builder.justify(6, 14, ACT_POSITIVE)
-    builder.justify(7, 9, ACT_NEGATIVE)
-    builder.justify(7, 13, ACT_NEGATIVE)
-    builder.send(19, [12], pointer_word(780 ^ D_BITS))
-    builder.expect(12, 19, event="inv", state="NORM", cur=780)
-    builder.expect(13, 19, event="dec", cur=779)
+    builder.ndf_start()
+    builder.justify(0, 4, ACT_POSITIVE)
+    builder.justify(0, 8, ACT_NEGATIVE)
+    builder.justify(1, 4, ACT_POSITIVE)
+    builder.justify(1, 8, ACT_NEGATIVE)
+    builder.justify(2, 4, ACT_NEGATIVE)
+    builder.justify(2, 8, ACT_POSITIVE)
+    builder.justify(6, 4, ACT_NEGATIVE)
+    builder.justify(6, 8, ACT_POSITIVE)
+    builder.justify(7, 4, ACT_NEGATIVE)
+    builder.justify(7, 8, ACT_NEGATIVE)
+    builder.send(19, [7], pointer_word(780 ^ D_BITS))
+    builder.expect(7, 19, event="inv", state="NORM", cur=780)
+    builder.expect(8, 19, event="dec", cur=779)
 
     # two new values in a row, the second one twice, which must not be accepted
-    for t, first in ((0, 3), (1, 3), (2, 3), (3, 3), (4, 3), (6, 3), (7, 5)):
+    for t in (0, 1, 2, 3, 4, 6, 7):
         g = 16 * (t // 4) + t % 4
         offset = builder.scenario.offsets[t]
-        builder.send(g, [first], pointer_word(offset ^ 0x003))
-        builder.send(g, [first + 1, first + 2], pointer_word(offset ^ 0x00C))
-        builder.expect(first + 2, g, event="new", state="NORM", cur=offset)
-    builder.expect(6, 1, event="inc", cur=0)
-    builder.expect(10, 1, event="dec", cur=782)
-    builder.expect(6, 2, event="dec", cur=782)
+        builder.send(g, [1], pointer_word(offset ^ 0x003))
+        builder.send(g, [2, 3], pointer_word(offset ^ 0x00C))
+        builder.expect(3, g, event="new", state="NORM", cur=offset)
+    builder.expect(4, 1, event="inc", cur=0)
+    builder.expect(8, 1, event="dec", cur=782)
+    builder.expect(4, 2, event="dec", cur=782)
 
     # tributary 3 sends an increment two frames after its last one, which must be ignored
-    builder.justify(3, 6, ACT_POSITIVE)
-    builder.send(3, [8], pointer_word(501 ^ I_BITS))
-    builder.justify(3, 12, ACT_NEGATIVE)
-    builder.expect(8, 3, event="inv", state="NORM", cur=501)
+    builder.justify(3, 4, ACT_POSITIVE)
+    builder.send(3, [6], pointer_word(501 ^ I_BITS))
+    builder.justify(3, 8, ACT_NEGATIVE)
+    builder.expect(6, 3, event="inv", state="NORM", cur=501)
 
     # more early justifications on other lanes, each read as invalid
-    builder.send(3, [9], pointer_word(501 ^ D_BITS))
-    builder.send(0, [7], pointer_word(11 ^ I_BITS))
-    builder.send(1, [8], pointer_word(0 ^ D_BITS))
-    builder.send(2, [7], pointer_word(782 ^ I_BITS))
-    builder.send(18, [8], pointer_word(780 ^ D_BITS))
-    builder.expect(9, 3, event="inv", state="NORM", cur=501)
-    builder.expect(7, 0, event="inv", state="NORM", cur=11)
-    builder.expect(8, 1, event="inv", state="NORM", cur=0)
-    builder.expect(7, 2, event="inv", state="NORM", cur=782)
-    builder.expect(8, 18, event="inv", state="NORM", cur=780)
+    builder.send(3, [7], pointer_word(501 ^ D_BITS))
+    builder.send(0, [5], pointer_word(11 ^ I_BITS))
+    builder.send(1, [6], pointer_word(0 ^ D_BITS))
+    builder.send(2, [5], pointer_word(782 ^ I_BITS))
+    builder.send(18, [6], pointer_word(780 ^ D_BITS))
+    builder.expect(7, 3, event="inv", state="NORM", cur=501)
+    builder.expect(5, 0, event="inv", state="NORM", cur=11)
+    builder.expect(6, 1, event="inv", state="NORM", cur=0)
+    builder.expect(5, 2, event="inv", state="NORM", cur=782)
+    builder.expect(6, 18, event="inv", state="NORM", cur=780)
 
-    builder.ndf_jump(4, 7, 600)
-    builder.send(16, [9], pointer_word(600 ^ D_BITS))
-    builder.justify(4, 11, ACT_POSITIVE)
-    builder.expect(7, 16, event="ndf", cur=600)
-    builder.expect(9, 16, event="inv", state="NORM", cur=600)
+    builder.ndf_jump(4, 4, 600)
+    builder.send(16, [6], pointer_word(600 ^ D_BITS))
+    builder.justify(4, 8, ACT_POSITIVE)
+    builder.expect(4, 16, event="ndf", cur=600)
+    builder.expect(6, 16, event="inv", state="NORM", cur=600)
 
     # new offset on tributary 5, one old pointer in between restarts the count
-    builder.silent_jump(5, 5, 450)
-    builder.send(17, [7], pointer_word(200))
-    builder.justify(5, 14, ACT_NEGATIVE)
-    builder.windows.append((5, 5, 10))
-    for f, event in ((5, "new"), (6, "new"), (7, "norm"), (8, "new"), (9, "new")):
+    builder.silent_jump(5, 3, 450)
+    builder.send(17, [4], pointer_word(200))
+    builder.windows.append((5, 3, 7))
+    for f, event in ((3, "new"), (4, "norm"), (5, "new"), (6, "new")):
         builder.expect(f, 17, event=event, cur=200)
-    builder.expect(10, 17, event="new", cur=450, resync=True)
+    builder.expect(7, 17, event="new", cur=450, resync=True)
     return builder
 
 
 def alarm():
-    builder = Builder("alarm", 26, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+    builder = Builder("alarm", 17, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
 
     # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
     for g in (0, 4, 8, 12):
-        builder.send(g, range(4, 10), AIS_WORD)
-    builder.expect(5, 0, state="NORM")
-    builder.expect(6, 0, state="AIS")
-    builder.expect(6, 4, state="AISC")
-    builder.expect(11, 0, state="AIS", event="new")
-    builder.expect(12, 0, state="NORM", resync=True, cur=50)
-    builder.expect(12, 12, state="CONC")
-    builder.send(8, range(15, 18), AIS_WORD)
-    builder.expect(17, 8, state="AISC")
-    builder.expect(20, 8, state="CONC")
+        builder.send(g, range(3, 7), AIS_WORD)
+    builder.expect(4, 0, state="NORM")
+    builder.expect(5, 0, state="AIS")
+    builder.expect(5, 4, state="AISC")
+    builder.expect(8, 0, state="AIS", event="new")
+    builder.expect(9, 0, state="NORM", resync=True, cur=50)
+    builder.expect(9, 12, state="CONC")
+    builder.send(8, range(10, 13), AIS_WORD)
+    builder.expect(12, 8, state="AISC")
+    builder.expect(15, 8, state="CONC")
 
     # tributary 1: AIS on the pointer AU-4 alone, back by NDF to a new offset
-    builder.send(1, range(4, 8), AIS_WORD)
-    builder.ndf_jump(1, 8, 123)
-    builder.expect(6, 1, state="AIS")
-    builder.expect(8, 1, state="NORM", event="ndf", cur=123)
-    builder.send(9, range(11, 14), AIS_WORD)
-    builder.ndf_jump(1, 14, 345)
-    builder.expect(14, 1, event="ndf", cur=345)
-    builder.expect(13, 9, state="AISC")
-    builder.expect(16, 9, state="CONC")
+    builder.send(1, range(3, 7), AIS_WORD)
+    builder.ndf_jump(1, 7, 123)
+    builder.expect(5, 1, state="AIS")
+    builder.expect(7, 1, state="NORM", event="ndf", cur=123)
+    builder.send(9, range(10, 13), AIS_WORD)
+    builder.ndf_jump(1, 13, 345)
+    builder.expect(13, 1, event="ndf", cur=345)
+    builder.expect(12, 9, state="AISC")
+    builder.expect(15, 9, state="CONC")
 
     # tributary 2: LOP, one valid pointer that does not count, then recovery
-    builder.send_invalid(2, range(4, 12))
-    builder.send_invalid(2, [13])
-    builder.expect(10, 2, state="NORM")
-    builder.expect(11, 2, state="LOP")
-    builder.expect(15, 2, state="LOP")
-    builder.expect(16, 2, state="NORM", resync=True, cur=700)
+    builder.send_invalid(2, range(3, 11))
+    builder.send_invalid(2, [12])
+    builder.expect(9, 2, state="NORM")
+    builder.expect(10, 2, state="LOP")
+    builder.expect(14, 2, state="LOP")
+    builder.expect(15, 2, state="NORM", resync=True, cur=700)
 
     # tributary 3: NDF with an invalid offset, 7 invalid pointers, 2 AIS frames
-    builder.send(3, [5], pointer_word(900, ndf=NDF_ENABLED))
-    builder.send_invalid(3, range(8, 15))
-    builder.send(3, [18, 19], AIS_WORD)
-    builder.expect(5, 3, event="inv", state="NORM", cur=5)
-    builder.expect(14, 3, state="NORM")
-    for f in range(4, 26):
+    builder.send(3, [4], pointer_word(900, ndf=NDF_ENABLED))
+    builder.send_invalid(3, range(6, 13))
+    builder.send(3, [14, 15], AIS_WORD)
+    builder.expect(4, 3, event="inv", state="NORM", cur=5)
+    builder.expect(12, 3, state="NORM")
+    for f in range(3, 17):
         builder.expect(f, 3, state="NORM", cur=5)
-    builder.send(7, range(9, 12), AIS_WORD)
-    builder.expect(11, 7, state="AISC")
-    builder.expect(14, 7, state="CONC")
+    builder.send(7, range(8, 11), AIS_WORD)
+    builder.expect(10, 7, state="AISC")
+    builder.expect(13, 7, state="CONC")
 
-    # tributary 4: AISC on one member, no resync on return
-    builder.send(20, range(4, 10), AIS_WORD)
-    builder.expect(6, 20, state="AISC")
-    builder.expect(12, 20, state="CONC")
+    # tributary 4: AIS, AIS to LOP after 8 invalid pointers, back by NDF
+    builder.send(16, range(3, 6), AIS_WORD)
+    builder.send_invalid(16, range(6, 14))
+    builder.ndf_jump(4, 14, 0)
+    builder.expect(5, 16, state="AIS")
+    builder.expect(12, 16, state="AIS")
+    builder.expect(13, 16, state="LOP")
+    builder.expect(14, 16, state="NORM", event="ndf", cur=0)
 
     # tributary 5: LOPC on one member, an AIS in between does not count
-    builder.send_invalid(25, range(4, 12))
-    builder.send(25, [12], AIS_WORD)
-    builder.send_invalid(25, [13])
-    builder.expect(11, 25, state="LOPC")
-    builder.expect(15, 25, state="LOPC")
-    builder.expect(16, 25, state="CONC")
-    builder.justify(5, 19, ACT_POSITIVE)
-    builder.expect(19, 17, event="inc", cur=431)
+    builder.send_invalid(25, range(3, 11))
+    builder.send(25, [11], AIS_WORD)
+    builder.send_invalid(25, [12])
+    builder.expect(10, 25, state="LOPC")
+    builder.expect(14, 25, state="LOPC")
+    builder.expect(15, 25, state="CONC")
+    builder.justify(5, 16, ACT_POSITIVE)
+    builder.expect(16, 17, event="inc", cur=431)
 
     # tributary 6: LOPC to AISC on one member, AISC to LOPC on another
-    builder.send_invalid(30, range(4, 12))
-    builder.send(30, range(12, 15), AIS_WORD)
-    builder.send(22, range(4, 7), AIS_WORD)
-    builder.send_invalid(22, range(7, 15))
-    builder.expect(11, 30, state="LOPC")
-    builder.expect(14, 30, state="AISC")
-    builder.expect(6, 22, state="AISC")
-    builder.expect(14, 22, state="LOPC")
-    builder.expect(17, 22, state="CONC")
-    builder.expect(17, 30, state="CONC")
+    builder.send_invalid(30, range(3, 11))
+    builder.send(30, range(11, 14), AIS_WORD)
+    builder.send(22, range(3, 6), AIS_WORD)
+    builder.send_invalid(22, range(6, 14))
+    builder.expect(10, 30, state="LOPC")
+    builder.expect(13, 30, state="AISC")
+    builder.expect(5, 22, state="AISC")
+    builder.expect(13, 22, state="LOPC")
+    builder.expect(16, 22, state="CONC")
+    builder.expect(16, 30, state="CONC")
 
-    # tributary 7: LOP to AIS, AIS to LOP, back by NDF
-    builder.send_invalid(19, range(4, 12))
-    builder.send(19, range(12, 15), AIS_WORD)
-    builder.send_invalid(19, range(15, 23))
-    builder.ndf_jump(7, 23, 0)
-    builder.expect(11, 19, state="LOP")
-    builder.expect(14, 19, state="AIS")
-    builder.expect(21, 19, state="AIS")
-    builder.expect(22, 19, state="LOP")
-    builder.expect(23, 19, state="NORM", event="ndf", cur=0)
+    # tributary 7: LOP, LOP to AIS, back by NDF
+    builder.send_invalid(19, range(3, 11))
+    builder.send(19, range(11, 14), AIS_WORD)
+    builder.ndf_jump(7, 14, 0)
+    builder.expect(10, 19, state="LOP")
+    builder.expect(13, 19, state="AIS")
+    builder.expect(14, 19, state="NORM", event="ndf", cur=0)
 
     # three AIS frames on the remaining members, each back to CONC
-    for g, first in ((5, 11), (13, 11), (6, 4), (10, 4), (14, 4), (11, 9), (15, 9), (21, 4), (29, 4), (26, 4),
-                     (23, 4), (27, 4), (31, 4), (24, 14), (28, 14)):
+    for g, first in ((5, 10), (13, 10), (6, 3), (10, 3), (14, 3), (11, 8), (15, 8), (20, 3), (24, 3), (28, 3),
+                     (21, 3), (29, 3), (26, 3), (23, 3), (27, 3), (31, 3)):
         builder.send(g, range(first, first + 3), AIS_WORD)
         builder.expect(first + 2, g, state="AISC")
         builder.expect(first + 5, g, state="CONC")
-
-    # tributary 4: AIS on its pointer as well, back by three valid pointers
-    builder.send(16, range(14, 17), AIS_WORD)
-    builder.expect(16, 16, state="AIS")
-    builder.expect(19, 16, state="NORM", resync=True, cur=150)
     return builder
 
 
 def vc16c():
-    builder = Builder("vc16c", 14, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
-    builder.justify(4, 6, ACT_POSITIVE)
-    builder.justify(4, 10, ACT_NEGATIVE)
-    builder.justify(0, 7, ACT_NEGATIVE)
-    builder.expect(6, 16, event="inc", cur=701)
-    builder.expect(10, 16, event="dec", cur=700)
-    builder.expect(7, 0, event="dec", cur=4)
-    for f in range(2, 14):
+    builder = Builder("vc16c", 9, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
+    builder.ndf_start()
+    builder.justify(4, 4, ACT_POSITIVE)
+    builder.justify(4, 8, ACT_NEGATIVE)
+    builder.justify(0, 5, ACT_NEGATIVE)
+    builder.expect(4, 16, event="inc", cur=701)
+    builder.expect(8, 16, event="dec", cur=700)
+    builder.expect(5, 0, event="dec", cur=4)
+    for f in range(2, 9):
         builder.expect(f, 31, state="CONC")
-    for g, f, word in ((17, 4, I_BITS), (18, 4, D_BITS), (19, 5, I_BITS), (17, 8, D_BITS), (18, 8, I_BITS),
-                       (19, 9, D_BITS)):
+    for g, f, word in ((17, 3, I_BITS), (18, 3, D_BITS), (19, 4, I_BITS), (17, 6, D_BITS), (18, 6, I_BITS),
+                       (19, 7, D_BITS)):
         builder.send(g, [f], pointer_word(word))
         builder.expect(f, g, event="inv", state="CONC")
     return builder
 
 
 def reset():
-    return Builder("reset", 16, 0xFF01, [330, 0, 0, 0, 0, 782, 1, 391], 0x3C5A0F05)
+    return Builder("reset", 16, 0xFF01, [6, 0, 0, 0, 0, 14, 1, 391], 0x3C5A0F05)
 
 
 SCENARIOS = [steady, just, alarm, vc16c, reset]

@@ -728,7 +728,10 @@ module pim_tb;
       frame_requests[t] = request_index[t];
     if (start) begin
       request_index[t] = 0;
-      frame_requests[t] = forced ? FAST_FRAME_REQUESTS * ts_in(core_map, t) : frame_length(t);
+      // a forced two-slot frame runs 8 requests longer, so that its next start comes after that of the
+      // single-slot tributary forced just before it, which can then be chased again at once
+      frame_requests[t] = forced ? FAST_FRAME_REQUESTS * ts_in(core_map, t) + 8 * (ts_in(core_map, t) - 1) :
+                          frame_length(t);
       last_start_cycle[t] = drive_cycle;
       starts_issued[t]++;
       if (!forced)
@@ -1865,10 +1868,11 @@ module pim_tb;
     bring_up(skew);
     wait_stream(frames_to_run - 1, ALARM_ROW + 1, 0);
     check_justification_counters();
+    // a tributary that returned to service in the frame before the last must be running again
     running = 8'h0;
     for (int t = 0; t < 8; t++)
       running[t] = enabled_in(core_map, t) && service_at(frames_to_run - 1, t) == 2'b01 &&
-                   service_at(frames_to_run - 2, t) == 2'b01 && service_at(frames_to_run - 3, t) == 2'b01;
+                   service_at(frames_to_run - 2, t)[0];
     finish_checks(running, 500);
     for (int t = 0; t < 8; t++)
       if (enabled_in(core_map, t) && alignments[t] == 0)
@@ -2160,7 +2164,9 @@ module pim_tb;
     core_map = map_fields(16'hFF00);
     schedule = SCHEDULE_REGULAR;
 
-    wait_stream(2, ALARM_ROW + 2, 0);
+    // LOP clears at row 3, word 24 of frame 2, and the W1C steps below are over long before the alarm
+    // read of row 6
+    wait_stream(2, 4, 0);
     apb_expect(ADDR_LOP, 32'h0);
     apb_expect(ADDR_LOP_STICKY, 32'hFFFF_FFFF);
     apb_write(ADDR_LOP_STICKY, 32'hFFFF_FFFF, 4'b0010);
@@ -2254,14 +2260,6 @@ module pim_tb;
     endcase
     load_scenario(scenario);
     frames_to_run = frames;
-
-    // stop in the frame after the last pointer event to save run time
-    if (test_name == "pointer_alarm" && frames_to_run > 24)
-      frames_to_run = 24;
-    if (test_name == "pointer_just" && frames_to_run > 15)
-      frames_to_run = 15;
-    if (test_name == "vc16c" && frames_to_run > 11)
-      frames_to_run = 11;
     mapper_reset();
     checker_reset();
     driver_reset();
