@@ -172,3 +172,5 @@ signoff:
 	signoff run signoff/pim.toml -D variant=repaired --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
+
+include eco/eco.mk

@@ -1345,6 +1345,31 @@ added or moved (about 1,620 of the 40,700 placed cells), and new or moved flops 
 leaves and scan chains. The ECO is proved equivalent to the frozen RTL, and its share of disturbed cells
 is reported.
 
+The ECO is a stage on the base revision's final routed database (``make eco``, scripts in ``eco/``),
+written as a variant of its own. The RTL, the testbench and the base revision's scripts do not change,
+so ``eco/`` holds no patch and the revision is proved equivalent to the same RTL. The stage reads the
+parasitics that sign-off extracted from the base, moves the pins, and repairs slew, capacitance, setup
+and hold with the margins of the base's post-route repair. Clock nets are dont_touch, so repair never
+changes the tree. Only new and resized cells are legalized, with every other cell locked, and only their
+nets and the 144 port nets are routed again. The fill is then put back.
+
+.. list-table:: ECO exit pins
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Layer and size
+     - Centre of ``egr_out[i]``
+   * - ``egr_out[0]`` to ``egr_out[143]``
+     - south
+     - Metal2, 0.20 x 0.72 um
+     - x = 15.08 + 0.96 i um, on the nearest 0.48 um track
+
+The pins span the same 140 um as the second pass-through stage above them, whose registers stay in
+place. The disturbed share counts every standard cell that the revision adds, moves or resizes against
+the base's standard cells. Fill, decap, taps and antenna diodes are left out of both counts, because fill
+is put back in every round and diodes are placed by the router beside the gates they protect.
+
 Internal boundaries
 ===================
 

@@ -3,6 +3,11 @@ set results $root/build/pim/base/results/ihp-sg13g2/pim/base
 set odb_path [expr {[info exists ::env(PIM_ODB)] ? $::env(PIM_ODB) : "$results/3_3_place_gp.odb"}]
 set config_path [expr {[info exists ::env(PIM_CONFIG)] ? $::env(PIM_CONFIG) : "$root/flow/pim/config.mk"}]
 set stat_path [expr {[info exists ::env(PIM_SYNTH_STAT)] ? $::env(PIM_SYNTH_STAT) : "$root/build/pim/base/reports/ihp-sg13g2/pim/base/synth_stat.txt"}]
+set revision [expr {[info exists ::env(PIM_REVISION)] ? $::env(PIM_REVISION) : "base"}]
+if {$revision ni {base eco}} {
+  puts "FAIL revision $revision is neither base nor eco"
+  exit 1
+}
 
 read_db $odb_path
 set block [ord::get_db_block]
@@ -226,6 +231,7 @@ foreach bterm [$block getBTerms] {
   if {$layer ni {Metal1 Metal2 Metal3 Metal4 Metal5}} {
     lappend problems "$name is on $layer"
   }
+  set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
   set y [microns [expr {([$box yMin] + [$box yMax]) / 2}]]
   set edge none
   if {[$box xMin] == [$die xMin]} { set edge west }
@@ -233,6 +239,7 @@ foreach bterm [$block getBTerms] {
   if {[$box yMax] == [$die yMax]} { set edge north }
   if {[$box yMin] == [$die yMin]} { set edge south }
   set pin_edge($name) $edge
+  set pin_x($name) $x
   set pin_y($name) $y
 }
 proc expect_edge {pattern edge} {
@@ -248,11 +255,13 @@ proc expect_edge {pattern edge} {
     lappend problems "no pin matches $pattern"
   }
 }
-foreach {pattern edge} {
-  stm0_* west stm1_* west egr_out* west odtu_* east egr_in* east apb_* north
-  core_clk north sdh_clk north pclk north core_rst_n north sdh_rst_n north presetn north
-  test_mode north scan_en north scan_in* north scan_out* north
-} {
+# the ECO revision moves egr_out to the south edge
+set exit_edge [expr {$revision eq "eco" ? "south" : "west"}]
+foreach {pattern edge} [list \
+  stm0_* west stm1_* west egr_out* $exit_edge odtu_* east egr_in* east apb_* north \
+  core_clk north sdh_clk north pclk north core_rst_n north sdh_rst_n north presetn north \
+  test_mode north scan_en north scan_in* north scan_out* north \
+] {
   expect_edge $pattern $edge
 }
 proc y_range {pattern} {
@@ -273,9 +282,23 @@ if {[info exists bank_low(0)] && [info exists bank_high(3)]} {
   if {$low < $bank_low(2) || $high > $bank_high(3)} {
     lappend problems "stm1_ pins are not beside banks 2 and 3"
   }
-  lassign [y_range egr_out*] low high
-  if {$high >= $stm0_low} {
-    lappend problems "egr_out pins are not below the stm0_ pins"
+  if {$revision eq "base"} {
+    lassign [y_range egr_out*] low high
+    if {$high >= $stm0_low} {
+      lappend problems "egr_out pins are not below the stm0_ pins"
+    }
+  }
+}
+if {$revision eq "eco"} {
+  set previous -1
+  foreach name [lsort -dictionary [array names pin_x egr_out*]] {
+    if {$pin_x($name) >= [microns [$die dx]] / 2} {
+      lappend problems [format "%s at x = %.2f um is not in the west half of the south edge" $name $pin_x($name)]
+    }
+    if {$pin_x($name) <= $previous} {
+      lappend problems "$name is not east of the bit before it"
+    }
+    set previous $pin_x($name)
   }
 }
 lassign [y_range odtu_*] low high
