@@ -185,6 +185,16 @@ route. ``runs/place.png`` is the placement picture of place-6, written by ``flow
      - 51.9% / 
      - 29,948 logic
      - signoff_3
+   * - eco-1
+     - f22992b
+     - ECO revision on signoff-4's block, sign-off (extracted)
+     - -0.045 / -0.162
+     - met, met
+     - met
+     - 0
+     - 51.9% / 
+     - 29,948 logic
+     - eco_1
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

@@ -15,8 +15,8 @@ gds = "build/pim/eco/results/ihp-sg13g2/pim/base/6_final.gds"
 start = "build/pim/$base/results/ihp-sg13g2/pim/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 layers = ["TopMetal1", "TopVia1"]
-except = ["egr_out*"]
-reason = "the revision moves the 144 egr_out pins from the west edge to the west half of the south edge (specification, section ECO revision)"
+except = ["egr_out*", "stm0_frame"]
+reason = "the revision moves the 144 egr_out pins from the west edge to the west half of the south edge (specification, section ECO revision). stm0_frame stays in place, and only the pin before it on the west edge changes, from egr_out[143] to the corner"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"

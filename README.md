@@ -51,7 +51,7 @@ gives both where their figures differ. Runs are listed in [runs/README.rst](runs
 | Mutants | 26 of 30 and 14 of 20 in control logic | passes (default draw) | sign-off mutants, CI |
 | Coverage | 90% of lines and branches | passes | sign-off coverage |
 | Crossings, equivalence | listed and structured; netlist equal to RTL | crossings 9/9, equiv and rtl pass | signoff-4 (sign-off) |
-| ECO revision | ODTU 50%, south exit, <= 4% cells | not started | |
+| ECO revision | ODTU 50%, south exit, <= 4% cells | 19 of 45,441 standard cells added, moved or resized (0.04%); `egr_out` on the south edge; sign-off fails only on the base's misses (setup -0.045 ns, 22 slew and 2 capacitance pins, the NW.b1 marker) | eco-1 (runs/eco_1.rst) |
 
 ## What is closed and what is open
 
@@ -77,7 +77,7 @@ Open, each in `signoff/pending` with its figure and run: setup at -0.135 ns on 8
 reads 2.476 ns before routing, run cts-4, not yet routed), and one NW.b1 marker. The post-route repair does not converge on the long
 store nets in two rounds. The kit's extra DRC rules are left out of the regular sign-off run
 (`decks.extra_rules = false`), as sign-off's release does above 10,000 cells, because two of them
-ran over 80 minutes. The ECO revision and the hand-off views are not started. The block is not
+ran over 80 minutes. The ECO revision was built from signoff-4's block (eco-1) and misses sign-off only where the base does. The hand-off views are not started. The block is not
 signed off.
 
 The plan was changed in two places, each recorded in the design review document: the
@@ -97,8 +97,10 @@ the Cm engine through the fill difference, which already contains every justific
 | `tests/reset_xcheck/` | four-state reset simulation in Icarus |
 | `tests/floorplan_check/` | floorplan and scan target check on the placed or routed database |
 | `tests/scan_shift/` | shift simulation through every chain of the routed netlist (Icarus) |
+| `tests/disturbed_cells/` | share of standard cells that the ECO adds, moves or resizes, and its new flops' clocks and chains |
 | `tests/clock_skew/` | insertion delay, skew, port registers and capture windows of core_clk |
 | `constraints/` | SDC for the `func` and `shift` modes |
+| `eco/` | ECO revision: the stage script, the south-edge pins, the functional constraints at the ECO's budgets, `eco.mk` |
 | `flow/` | flow settings and Tcl scripts by stage (floorplan, pins, grid, scan, placement, clock tree, routing, post-route repair, pictures) |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `runs/` | run table, run records, layout picture |
@@ -127,6 +129,12 @@ the timing report and picture), `make route-trial` (a trial global route of the 
 repair against sign-off's parasitics), `make final-checks` (skew and insertion delay on the routed block, the
 scan shift simulation, the floorplan and scan check, the model self-test and the four-state
 reset simulation), and `make model` (regenerates the bench cases).
+
+`make eco` builds the ECO revision in `build/pim/eco` from the base's final database
+(`ECO_BASE`, the repaired block by default) and the parasitics that sign-off extracted from it
+(`ECO_SPEF`, `build/signoff/parasitics`). `make eco-checks` runs the disturbed-cell check, the
+skew script at both corners, the scan shift simulation and the floorplan check on it, and
+`signoff run signoff/pim_eco.toml --out build/signoff_eco` signs it off.
 
 `make signoff` rebuilds the block from an empty build folder to GDS, repairs it after routing in
 two rounds (`make repair`), runs `signoff run signoff/pim.toml` in both modes at every corner on
