@@ -1345,6 +1345,9 @@ added or moved (about 1,620 of the 40,700 placed cells), and new or moved flops 
 leaves and scan chains. The ECO is proved equivalent to the frozen RTL, and its share of disturbed cells
 is reported.
 
+``odtu_ready`` is the exception to that margin. Its register also feeds read control and reaches the
+pin through two buffers, so in run eco-1 it kept +0.138 ns at 50%, against +0.870 ns at 40%.
+
 The ECO is a stage on the base revision's final routed database (``make eco``, scripts in ``eco/``),
 written as a variant of its own. The RTL, the testbench and the base revision's scripts do not change,
 so ``eco/`` holds no patch and the revision is proved equivalent to the same RTL. The stage reads the

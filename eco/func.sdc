@@ -37,8 +37,8 @@ set_input_delay {*}[at_mean_arrival sdh_clk] -max [expr {0.45 * $sdh_period}] $s
 set_input_delay {*}[at_mean_arrival sdh_clk] -min 0 $sdh_ports
 
 # odtu interface
-# the ECO revision gives the top level half of the core_clk period on every ODTU pin; the
-# pin registers keep more than 2.3 ns at the slow corner (specification, section Port budgets)
+# the ECO revision leaves half the core_clk period to the top level on every ODTU pin
+# (specification, section ECO revision)
 set core_period [get_property [get_clocks core_clk] period]
 set odtu_inputs [get_ports {odtu_req_*}]
 set odtu_outputs [get_ports {odtu_ready odtu_rsp_* odtu_jc_*}]

@@ -1,8 +1,8 @@
 source $::env(PIM_FLOW)/lib/pins.tcl
 
 # egr_out on the south edge, west half
-# metal2 pins, as on the north edge, two tracks apart from the west end of the core, in bit
-# order eastward; this spans the same 140 um as the second pass-through stage above it
+# metal2 pins as on the north edge, two tracks apart in bit order eastward from the west end
+# of the core, so that they span the same 140 um as the second pass-through stage above them
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
