@@ -29,6 +29,7 @@ foreach net [$block getNets] {
   }
 }
 
+# cells before the edits
 foreach inst [$block getInsts] {
   set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
 }
