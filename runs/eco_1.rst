@@ -32,7 +32,11 @@ Sign-off's pin order check failed once::
 
 The check records each pin's neighbour along its edge, so moving ``egr_out`` changes the neighbour of
 ``stm0_frame``, the next pin up the west edge, though the pin itself stays in place. The ``[frozen]``
-exception now names ``stm0_frame`` with that reason.
+exception now names ``stm0_frame`` with that reason. A second sign-off run on the same block with that
+configuration and ``--record`` (59 minutes) passed frozen (9 of 9), wrote the revision's figures to
+``runs/signoff.csv``, and ended ``SIGNOFF FAIL pim_eco (not signed off): 27 passed; failed: drc, slack,
+electrical``. The three misses are the base's (below) and now stand in ``signoff/pending``, where a
+later run of the slack check alone (``--only slack``) read its miss as open.
 
 The ODTU outputs at 50% keep less margin than the specification's estimate of more than 2.3 ns.
 ``odtu_ready`` meets with +0.138 ns at the slow corner (+0.870 ns at the base's 40%): its register
@@ -86,5 +90,4 @@ base's 3.126 ns insertion delay.
 
 Not done in eco-1: the ECO was built from signoff-4's block, not from a base that ``make signoff``
 built in this checkout, and the base will be rebuilt with changed RTL. The kit's extra DRC rules and
-density were not run, as in every regular sign-off. Sign-off's ``record`` check had no row for
-``pim_eco`` in ``runs/signoff.csv``.
+density were not run, as in every regular sign-off.
