@@ -176,4 +176,5 @@ signoff:
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 
+include eco/eco.mk
 include flow/views.mk
