@@ -164,16 +164,23 @@ floorplan-check-final:
 	PIM_ODB=$(REPAIRED_RESULTS)/6_final.odb PIM_SYNTH_STAT=$(REPAIRED_REPORTS)/synth_stat.txt \
 	  $(OPENROAD) $(CURDIR)/tests/floorplan_check/check.tcl
 
-# the whole block from a clean build folder to GDS, the post-route repair, then sign-off in
-# every mode and corner and the project's own checks. It takes hours and runs outside CI;
-# sign-off and the own checks both run whatever the other gives, and any failure stops the
-# target non-zero
+# both revisions from a clean build folder: the base to GDS with its post-route repair, the
+# ECO revision on the base's final database, sign-off of each, the project's own checks and
+# the hand-off views. It takes hours and runs outside CI. Every step after the base's GDS
+# runs whatever the others give, and any failure stops the target non-zero at the end. Each
+# sign-off run records its figures in runs/signoff.csv, which is committed from this run
 signoff:
-	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(REPAIRED) build/signoff_base build/signoff_repaired_1 build/signoff
+	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(REPAIRED) $(ECO) build/signoff_base build/signoff_repaired_1 \
+	  build/signoff build/signoff_eco build/views
 	$(MAKE) --no-print-directory finish repair-parasitics repair layout-image
 	status=0; \
-	signoff run signoff/pim.toml -D variant=repaired --out build/signoff || status=1; \
+	signoff run signoff/pim.toml -D variant=repaired --record --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory eco || status=1; \
+	signoff run signoff/pim_eco.toml --record --out build/signoff_eco || status=1; \
+	$(MAKE) --no-print-directory eco-checks || status=1; \
+	$(MAKE) --no-print-directory views SPEF_SOURCE=signoff || status=1; \
+	$(MAKE) --no-print-directory views-eco SPEF_SOURCE=signoff SIGNOFF_PARASITICS=$(CURDIR)/build/signoff_eco/parasitics || status=1; \
 	exit $$status
 
 include eco/eco.mk
