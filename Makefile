@@ -95,12 +95,15 @@ finish:
 
 # post-route repair against sign-off's extracted parasitics. Each round is written as the
 # fill stage of a variant of its own, whose final report and GDS the flow then makes as
-# usual; the second round starts from the first with the parasitics extracted from it, and
-# its result, the variant "repaired", is the block that is signed off and handed on
+# usual, and each starts from the round before with the parasitics that sign-off extracted
+# from it. Two repair rounds are followed by a closing fix that only resizes cells and
+# routes their nets again; its result, the variant "repaired", is the block that is signed
+# off and handed on
 REPAIRED := $(CURDIR)/build/pim/repaired
 REPAIRED_RESULTS := $(REPAIRED)/results/ihp-sg13g2/pim/base
 REPAIRED_REPORTS := $(REPAIRED)/reports/ihp-sg13g2/pim/base
 FIRST_ROUND := $(CURDIR)/build/pim/repaired_1
+SECOND_ROUND := $(CURDIR)/build/pim/repaired_2
 repair-parasitics:
 	signoff run signoff/pim.toml --only parasitics --out build/signoff_base
 
@@ -108,9 +111,13 @@ repair:
 	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(WORK_HOME) ROUND_TO=$(FIRST_ROUND) \
 	  ROUND_SPEF=$(CURDIR)/build/signoff_base/parasitics
 	signoff run signoff/pim.toml -D variant=repaired_1 --only parasitics --out build/signoff_repaired_1
-	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(FIRST_ROUND) ROUND_TO=$(REPAIRED) \
+	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(FIRST_ROUND) ROUND_TO=$(SECOND_ROUND) \
 	  ROUND_SPEF=$(CURDIR)/build/signoff_repaired_1/parasitics
+	signoff run signoff/pim.toml -D variant=repaired_2 --only parasitics --out build/signoff_repaired_2
+	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(SECOND_ROUND) ROUND_TO=$(REPAIRED) \
+	  ROUND_SPEF=$(CURDIR)/build/signoff_repaired_2/parasitics ROUND_SCRIPT=$(CURDIR)/flow/pim/fix_stage.tcl
 
+ROUND_SCRIPT = $(CURDIR)/flow/pim/repair_stage.tcl
 ROUND_RESULTS = $(ROUND_TO)/results/ihp-sg13g2/pim/base
 ROUND_REPORTS = $(ROUND_TO)/reports/ihp-sg13g2/pim/base
 repair-round:
@@ -123,7 +130,7 @@ repair-round:
 	  PIM_SPEF_SLOW=$(ROUND_SPEF)/slow_1p08V_125C.spef PIM_SPEF_FAST=$(ROUND_SPEF)/fast_1p32V_m40C.spef \
 	  $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	  WORK_HOME=$(ROUND_TO) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) \
-	  RUN_SCRIPT=$(CURDIR)/flow/pim/repair_stage.tcl RUN_LOG_NAME_STEM=6_0_repair run
+	  RUN_SCRIPT=$(ROUND_SCRIPT) RUN_LOG_NAME_STEM=6_0_repair run
 	test -s $(ROUND_RESULTS)/6_1_fill.odb
 	$(PIN) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(DESIGN_CONFIG) \
 	  WORK_HOME=$(ROUND_TO) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) do-6_report do-gds
@@ -170,8 +177,8 @@ floorplan-check-final:
 # runs whatever the others give, and any failure stops the target non-zero at the end. Each
 # sign-off run records its figures in runs/signoff.csv, which is committed from this run
 signoff:
-	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(REPAIRED) $(ECO) build/signoff_base build/signoff_repaired_1 \
-	  build/signoff build/signoff_eco build/views
+	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(SECOND_ROUND) $(REPAIRED) $(ECO) build/signoff_base build/signoff_repaired_1 \
+  build/signoff_repaired_2 build/signoff build/signoff_eco build/views
 	$(MAKE) --no-print-directory finish repair-parasitics repair layout-image
 	status=0; \
 	signoff run signoff/pim.toml -D variant=repaired --record --out build/signoff || status=1; \

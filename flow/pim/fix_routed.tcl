@@ -1,0 +1,92 @@
+# closing fix of the repaired block
+# each repair round routes its changes again and sees them only as estimates, so the last
+# endpoints that sign-off reports are mended by sizing alone: cells keep their place and
+# their nets, and only the nets of resized cells are routed again. It reads sign-off's own
+# parasitics and the functional constraints that sign-off times
+set block [ord::get_db_block]
+read_spef -corner slow $::env(PIM_SPEF_SLOW)
+read_spef -corner fast $::env(PIM_SPEF_FAST)
+set ::clock_tree_built 1
+read_sdc $::env(PIM_ROOT)/constraints/func.sdc
+set_propagated_clock [all_clocks]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# frozen clock tree
+foreach net [$block getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    set_dont_touch [get_nets [$net getName]]
+  }
+}
+
+foreach inst [$block getInsts] {
+  set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+
+# sizing only
+repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# legalize the resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists ::placed_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
+  if {$::placed_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# nets routed again
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists ::placed_before($name)] && $::placed_before($name) eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "fix: $changed cells resized or moved, [dict size $touched] nets routed again"
+
+global_route -end_incremental
+set route_args [list -output_drc $::env(PIM_REPORTS)/fix_route_drc.rpt -verbose 1 -droute_end_iter 64]
+detailed_route {*}$route_args
+# repair_antennas reports success with nothing to repair, so the rounds follow the checker
+for {set round 0} {$round < 4 && [check_antennas] > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+set unrouted [lmap net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND} || [$net getWire] ne "NULL"
+      || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  $net getName
+}]
+if {[llength $unrouted]} {
+  error "[llength $unrouted] nets left without wires: [lrange $unrouted 0 9]"
+}
+
+# fill and supply pins
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
