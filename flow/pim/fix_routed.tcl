@@ -20,8 +20,17 @@ foreach net [$block getNets] {
   }
 }
 
+# each cell's place, master and pin connections before the fix; a pin swap changes only
+# the last
+proc cell_state {inst} {
+  set pins [lmap iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    list [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }]
+  list [$inst getLocation] [[$inst getMaster] getName] $pins
+}
 foreach inst [$block getInsts] {
-  set ::placed_before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  set ::placed_before([$inst getName]) [cell_state $inst]
 }
 remove_fillers
 global_route -start_incremental
@@ -36,7 +45,7 @@ set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![info exists ::placed_before($name)] || [$inst getPlacementStatus] ne "PLACED"} continue
-  if {$::placed_before($name) eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+  if {$::placed_before($name) eq [cell_state $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -52,8 +61,7 @@ set touched [dict create]
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists ::placed_before($name)] && $::placed_before($name) eq $now} continue
+  if {[info exists ::placed_before($name)] && $::placed_before($name) eq [cell_state $inst]} continue
   incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -67,7 +75,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "fix: $changed cells resized or moved, [dict size $touched] nets routed again"
+puts "fix: $changed cells resized, moved or swapped, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(PIM_REPORTS)/fix_route_drc.rpt -verbose 1 -droute_end_iter 64]
