@@ -18,10 +18,15 @@ and last flops may be on any of them, so the check against a clock other than th
 a path of the tester. The functional crossings end on D pins, which the scan flops do not take while
 ``scan_en`` is 1, but the library's hold arc on D has no condition on the scan enable.
 
-Fix (constraints/shift.sdc): hold is waived from another clock only through the D pins of the
-functional crossing endpoints (492 pins: synchronizer first stages and the qualified registers) and
-through ports whose delay is given against a clock other than the capturing one. The lockup-latch
-steps are then timed::
+Fix (constraints/shift.sdc): hold is waived from another clock only into the D pins of the
+functional crossing endpoints (492 pins: synchronizer first stages and the qualified registers),
+grouped by the clock that captures them. Each scan port is now timed against the clock of the flop
+that takes or launches its data, found through the netlist (scan_in[0] to [3] and scan_out[0] to [2]
+on sdh_clk, the rest on core_clk in this block), and each group of functional ports against its
+interface's clock, so no port needs a waiver. A first form that waived hold at the ports through the
+pins next to them timed the same in OpenSTA, but sign-off's exceptions check found that it matched
+no path (``6 of 22 exceptions match no path in any mode``), and the run signoff-5, which still
+carried it, failed that check. The lockup-latch steps are then timed::
 
     Startpoint: scan_lockup0 (negative level-sensitive latch clocked by sdh_clk)
     Endpoint: u_apb.g_alarm[12].u_ais_sync.stage1$_DFF_P_
