@@ -36,7 +36,9 @@ remove_fillers
 global_route -start_incremental
 
 # sizing only
-repair_timing -setup -setup_margin 0.05 -sequence "sizeup,swap" -repair_tns 100 -verbose
+# a pin swap read +0.173 ns on the old parasitics and -0.120 ns once its nets were routed
+# again (fix-1), so only upsizing is used, which keeps the wires and their loads
+repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
