@@ -23,9 +23,10 @@ the exit of ``egr_out``, and the top level uses the one that matches its floorpl
      - 
      - identical and frozen: outline, clock tree, macros, power grid, all other pins
 
-Figures marked signoff-4 come from the routed block of run signoff-4 and its views. The final base
-database is built again, and these figures are then updated from its views. The ECO's figures come from
-the ECO's own views once it is built.
+Figures marked signoff-4 come from the routed block of run signoff-4 and its views, and figures marked
+fix-1 from the final base block. The outline, the pins and the grid are the same in both, since they are
+frozen; timing figures marked signoff-4 are superseded by the views of the final block, which
+``make views`` writes.
 
 Outline and pins
 ================
@@ -195,7 +196,7 @@ The top's tree must therefore reach each clock pin of the block earlier than its
 block's mean insertion delay. The specification limits core_clk to 3.0 ns of insertion delay and 0.6 ns
 of register skew at every corner.
 
-.. list-table:: core_clk arrival at the registers, run signoff-4, to be updated from the final block
+.. list-table:: core_clk arrival at the registers, final base block (run fix-1)
    :header-rows: 1
 
    * - Corner
@@ -204,19 +205,19 @@ of register skew at every corner.
      - Skew (ns)
      - Port registers from the mean (ns)
    * - Slow (1.08 V, 125 C)
-     - 2.780
-     - 3.126
-     - 0.460
-     - +0.111 worst
+     - 2.353
+     - 2.499
+     - 0.273
+     - +0.121 worst
    * - Fast (1.32 V, -40 C)
-     - 1.278
-     - 1.524
-     - 0.367
-     - +0.166 worst
+     - 1.057
+     - 1.115
+     - 0.116
+     - +0.046 worst
 
-These are the project's skew script's figures over 3,494 core_clk registers, with 5% OCV on the late
-arrival and the flow's extracted parasitics. The latest arrival misses the 3.0 ns limit at the slow
-corner in this run. The Liberty views carry the insertion delay of all three clocks as clock tree path
+These are the project's skew script's figures over 3,515 core_clk registers, with 5% OCV on the late
+arrival and the flow's extracted parasitics. The ECO revision keeps the tree, so its figures are the
+same. The Liberty views carry the insertion delay of all three clocks as clock tree path
 arcs, without OCV, so a tool that reads them allows for it directly.
 
 .. list-table:: Clock tree path arcs of the Liberty views, rising edge, run signoff-4 (ns, min to max)
@@ -297,7 +298,7 @@ The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted at 2
 Every flop is on a chain. A chain crosses from one clock domain to another only through a lockup latch,
 and falling-edge flops lead their chain.
 
-.. list-table:: Chains of run signoff-4, walked in the routed database
+.. list-table:: Chains of the final base block (run fix-2), from the scan shift simulation
    :header-rows: 1
 
    * - Chain
@@ -305,23 +306,26 @@ and falling-edge flops lead their chain.
      - Lockup latches
      - Head
    * - 0
-     - 867
+     - 869
      - 0
      - falling-edge
-   * - 1, 2, 4, 5, 6
-     - 867 each
+   * - 1, 2, 5, 6, 7
+     - 870 each
      - 0
      - rising-edge
    * - 3
-     - 867
+     - 870
      - 2
      - rising-edge
-   * - 7
-     - 868
+   * - 4
+     - 869
      - 0
      - rising-edge
 
-The chains hold 6,937 flops, so a pattern takes 868 shift cycles.
+The chains hold 6,958 flops, so a pattern takes 870 shift cycles. The ECO revision adds no flop.
+In shift mode each scan port is timed against the clock of its chain's first or last flop:
+``scan_in[0]`` to ``scan_in[3]`` and ``scan_out[0]`` to ``scan_out[2]`` on sdh_clk, the others on
+core_clk.
 
 Hand-off views
 ==============

@@ -8,10 +8,10 @@ propagated clocks and extracted parasitics; the DRC of signoff-1 and repair-1 ha
 Hold is the fast-corner figure with ideal clocks before the clock tree, and sign-off's after
 routing. Overflow is from a trial global route of that placement, or from the flow's global
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
-(``make place-image``), and ``runs/final.png`` the repaired block of signoff-4, drawn from its database by
+(``make place-image``), and ``runs/final.png`` the final base block of fix-2, drawn from its database by
 ``flow/pim/layout_dump.tcl`` and ``flow/pim/layout_image.py`` (``make layout-image``); both are
 900 x 600 pixels.
-``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of signoff-4.
+``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of fix-2 (pim) and eco-2 (pim_eco).
 Run bench-time (``runs/bench_time.rst``) measured the bench's eleven runs against their 40 s budget
 and is not a flow run, so it has no row below.
 
@@ -198,6 +198,36 @@ and is not a flow run, so it has no row below.
      - 51.9% / 
      - 29,948 logic
      - eco_1
+   * - signoff-5
+     - 203273c
+     - make signoff of 94bd68c: routed, two repair rounds, sign-off (extracted)
+     - -0.117 / -0.117
+     - met, met
+     - +0.050
+     - 0
+     - 52.0% / 
+     - 30,506 logic
+     - signoff_5
+   * - fix-1
+     - 203273c
+     - closing fix (pin swap) on signoff-5's block, sign-off (extracted)
+     - -0.120 / -0.120
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - signoff_5
+   * - fix-2
+     - 203273c
+     - closing fix (upsizing) on signoff-5's block, sign-off (extracted): SIGNOFF PASS
+     - +0.230 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - signoff_5
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

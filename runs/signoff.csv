@@ -1,20 +1,20 @@
 name,figure,value
 pim,bench_answer_rate_pct,100
-pim,bench_cycles,93544
+pim,bench_cycles,75239
 pim,bench_max_latency_cycles,7
-pim,cell_area_um2,817322
+pim,cell_area_um2,813123
 pim,core_area_um2,4.0259e+06
 pim,die_area_um2,4.11588e+06
-pim,excepted_endpoints,3031
-pim,exceptions,14
-pim,hold_slack_ns,0.040608
+pim,excepted_endpoints,1519
+pim,exceptions,16
+pim,hold_slack_ns,0.049831
 pim,max_delays_ns,7.348
 pim,period_ns,7.348
-pim,power_mw,51.1631
-pim,setup_slack_ns,-0.134702
-pim,synth_cells,37705
-pim,timed_endpoints,35256
-pim,wire_length_um,3.70604e+06
+pim,power_mw,49.8666
+pim,setup_slack_ns,0.229545
+pim,synth_cells,38318
+pim,timed_endpoints,35358
+pim,wire_length_um,3.63766e+06
 pim_eco,bench_answer_rate_pct,100
 pim_eco,bench_cycles,93544
 pim_eco,bench_max_latency_cycles,7
