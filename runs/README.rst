@@ -228,6 +228,26 @@ and is not a flow run, so it has no row below.
      - 52.0% / 
      - 30,506 logic
      - signoff_5
+   * - eco-2
+     - 203273c
+     - ECO revision on fix-1's block, sign-off (extracted)
+     - -0.112 / -0.112
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - eco_2
+   * - eco-3
+     - 203273c
+     - ECO revision on fix-2's block, sign-off (extracted): SIGNOFF PASS
+     - +0.230 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - eco_2
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

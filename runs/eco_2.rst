@@ -39,4 +39,51 @@ south-edge exit.
 Eco-3 sign-off
 --------------
 
-ECO3_TEXT
+``signoff run signoff/pim_eco.toml -D base=fix2 --record`` on eco-3 (CPUs 0 to 11, 27 minutes)
+gave SIGNOFF PASS with 29 checks passed, among them frozen (9 of 9: ports, logic, clock tree, pins,
+pin order, outline and the TopMetal1 grid unchanged but for the listed exceptions), equivalence to the
+frozen RTL, the revision's ODTU budgets at 50%, slack (setup +0.2295 ns, hold +0.050 ns), electrical,
+DRC, LVS, antennas and IR drop (VDD 0.19%, VSS 0.22%)::
+
+    PASS  frozen       9 of 9 items passed, 521 s
+    PASS  slack        36 of 36 items passed, 499 s
+    PASS  drc          3 of 3 items passed, 1622 s
+    SIGNOFF PASS pim_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+The own checks of eco-3 (``make eco-checks`` against fix-2's block) passed: 2 of 45,539 standard
+cells disturbed (0.00%, limit 4%) and no new or moved flop; insertion 2.499 / 1.113 ns, skew 0.273 /
+0.114 ns and port registers +0.122 / +0.048 ns at the slow and fast corners, with every capture group
+inside its window; the scan shift simulation through all 8 chains of 869 or 870 flops; and the
+floorplan check of the ECO revision, with ``egr_out`` on the west half of the south edge in bit
+order.
+
+.. list-table:: ECO revision by run
+   :header-rows: 1
+
+   * - Item
+     - eco-1 (signoff-4's block)
+     - eco-2 (fix-1's block)
+     - eco-3 (fix-2's block)
+   * - Cells disturbed
+     - 19 (0.04%)
+     - 2 (0.00%)
+     - 2 (0.00%)
+   * - Setup, func, slow
+     - -0.0452 ns, 6 endpoints
+     - -0.1116 ns, 1 endpoint
+     - +0.2295 ns
+   * - Slew, capacitance
+     - 22 and 2 pins
+     - none
+     - none
+   * - DRC (main rules)
+     - 1 NW.b1
+     - clean
+     - clean
+   * - Verdict
+     - SIGNOFF FAIL
+     - SIGNOFF FAIL (slack)
+     - SIGNOFF PASS
+
+The kit's extra DRC rules were not run. Eco-3 was built from fix-2's block by hand (``make eco
+ECO_BASE=... ECO_SPEF=...``), not inside one ``make signoff``.
