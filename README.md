@@ -79,7 +79,7 @@ own checks (runs/signoff_5.rst), the ECO revision's sign-off and own checks (run
 the hand-off views of both revisions (GDS, netlists, LEF, Liberty at three corners each written in
 its own session, SPEF, SDC, pin order file), built by `make views` and `make views-eco` with
 sign-off's parasitics and passing their own consistency check. CI (`.ci/run`) passed on a clean clone of
-c53fd69 with an empty HOME in 7 min 45 s.
+0f96af7 with an empty HOME in 8 min 25 s.
 
 Open:
 
@@ -137,7 +137,7 @@ with its SRAMs under `$PDK_ROOT`. Nothing else is installed.
 which runs `make ci`: the model's self-test, `signoff run signoff/pim.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, and the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
-check. It took 7 min 45 s on a clean clone of c53fd69 with an empty HOME, on eight pinned cores
+check. It took 8 min 25 s on a clean clone of 0f96af7 with an empty HOME, on eight pinned cores
 shared with other runs.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement, with
