@@ -248,6 +248,16 @@ and is not a flow run, so it has no row below.
      - 52.0% / 
      - 30,506 logic
      - eco_2
+   * - drc-extra-1
+     - 203273c
+     - sign-off's drc with the kit's extra rules on fix-2's GDS: 862 rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_extra
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

@@ -1,0 +1,41 @@
+Run drc-extra-1: the kit's extra DRC rules on the final base block
+===================================================================
+
+The regular sign-off runs leave the kit's extra DRC rules out (``decks.extra_rules = false`` in
+``signoff/pim.toml``), as sign-off's release does for a block of over 10,000 cells, because they
+take close to two hours at this size. This run checked them once on the GDS of run fix-2, with a
+scratch copy of ``signoff/pim.toml`` that differs only in ``extra_rules = true``::
+
+    signoff run pim_extra.toml -D variant=fix2 --only drc --out build/signoff_extra
+
+It ran on three pinned cores beside other runs.
+
+::
+
+    PASS  drc          3 of 3 items passed, 6770 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``, and every marker database (front end, back end,
+wells and the six parts of the extra rules) is empty. The GDS matched the database (no missing
+shape, no differing cell).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Rules
+     - Markers
+     - Time
+   * - fix-2, main rules (sign-off run of fix-2)
+     - main
+     - 0
+     - part of the full run
+   * - fix-2, main and extra rules (this run)
+     - 862
+     - 0
+     - 6,770 s on 3 cores
+
+Not checked: the density rules (``decks.density`` is not set), and the inside of the SRAM macros,
+which sign-off treats as black boxes. The run covers fix-2's block only. A later block is checked
+with the main rules in its own sign-off run, and with the extra rules only where its record says so.
