@@ -114,6 +114,10 @@ repair:
 	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(FIRST_ROUND) ROUND_TO=$(SECOND_ROUND) \
 	  ROUND_SPEF=$(CURDIR)/build/signoff_repaired_1/parasitics
 	signoff run signoff/pim.toml -D variant=repaired_2 --only parasitics --out build/signoff_repaired_2
+	$(MAKE) --no-print-directory fix
+
+# the closing fix alone, on the second round's block and its sign-off parasitics
+fix:
 	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(SECOND_ROUND) ROUND_TO=$(REPAIRED) \
 	  ROUND_SPEF=$(CURDIR)/build/signoff_repaired_2/parasitics ROUND_SCRIPT=$(CURDIR)/flow/pim/fix_stage.tcl
 
@@ -166,7 +170,7 @@ final-checks:
 	$(MAKE) --no-print-directory model-check reset-xcheck || status=1; \
 	exit $$status
 
-.PHONY: floorplan-check-final repair-parasitics repair-round
+.PHONY: floorplan-check-final repair-parasitics repair-round fix signoff-checks
 floorplan-check-final:
 	PIM_ODB=$(REPAIRED_RESULTS)/6_final.odb PIM_SYNTH_STAT=$(REPAIRED_REPORTS)/synth_stat.txt \
 	  $(OPENROAD) $(CURDIR)/tests/floorplan_check/check.tcl
@@ -180,6 +184,11 @@ signoff:
 	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(SECOND_ROUND) $(REPAIRED) $(ECO) build/signoff_base build/signoff_repaired_1 \
   build/signoff_repaired_2 build/signoff build/signoff_eco build/views
 	$(MAKE) --no-print-directory finish repair-parasitics repair layout-image
+	$(MAKE) --no-print-directory signoff-checks
+
+# every step after the base's GDS: sign-off and own checks of the base, the ECO revision
+# with its sign-off and own checks, and the views of both
+signoff-checks:
 	status=0; \
 	signoff run signoff/pim.toml -D variant=repaired --record --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \

@@ -1,8 +1,8 @@
 # closing fix of the repaired block
 # each repair round routes its changes again and sees them only as estimates, so the last
-# endpoints that sign-off reports are mended by sizing alone: cells keep their place and
-# their nets, and only the nets of resized cells are routed again. It reads sign-off's own
-# parasitics and the functional constraints that sign-off times
+# misses that sign-off reports are mended here on sign-off's own parasitics and the
+# functional constraints that sign-off times. Capacitance and slew get repair_design, setup
+# endpoints upsizing alone, and only the nets of new or resized cells are routed again
 set block [ord::get_db_block]
 read_spef -corner slow $::env(PIM_SPEF_SLOW)
 read_spef -corner fast $::env(PIM_SPEF_FAST)
@@ -35,7 +35,12 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# sizing only
+# electrical misses
+# nets that the second round routed again were repaired on estimates only, and release-1
+# came to sign-off with three pins up to 314 fF against the 300 fF limit
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+
+# setup by sizing only
 # a pin swap read +0.173 ns on the old parasitics and -0.120 ns once its nets were routed
 # again (fix-1), so only upsizing is used, which keeps the wires and their loads
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -repair_tns 100 -verbose
@@ -77,7 +82,7 @@ foreach net [dict values $touched] {
     odb::dbWire_destroy $wire
   }
 }
-puts "fix: $changed cells resized, moved or swapped, [dict size $touched] nets routed again"
+puts "fix: $changed cells added, resized, moved or swapped, [dict size $touched] nets routed again"
 
 global_route -end_incremental
 set route_args [list -output_drc $::env(PIM_REPORTS)/fix_route_drc.rpt -verbose 1 -droute_end_iter 64]
