@@ -1,8 +1,8 @@
 # closing fix of the repaired block
 # each repair round routes its changes again and sees them only as estimates, so the last
-# misses that sign-off reports are mended here on sign-off's own parasitics and the
-# functional constraints that sign-off times. Capacitance and slew get repair_design, setup
-# endpoints upsizing alone, and only the nets of new or resized cells are routed again
+# misses that sign-off reports are mended here by sizing alone, on sign-off's own parasitics
+# and the functional constraints that sign-off times. Cells keep their place and their nets,
+# and only the nets of resized cells are routed again
 set block [ord::get_db_block]
 read_spef -corner slow $::env(PIM_SPEF_SLOW)
 read_spef -corner fast $::env(PIM_SPEF_FAST)
@@ -35,15 +35,48 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-# electrical misses
-# nets that the second round routed again were repaired on estimates only, and release-1
-# came to sign-off with three pins up to 314 fF against the 300 fF limit
-repair_design -slew_margin 20 -cap_margin 20 -verbose
-
-# setup by sizing only
+# setup
 # a pin swap read +0.173 ns on the old parasitics and -0.120 ns once its nets were routed
 # again (fix-1), so only upsizing is used, which keeps the wires and their loads
 repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -repair_tns 100 -verbose
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+# capacitance
+# repair_design finds such pins on routed nets but leaves them, since it rebuilds the nets
+# from estimates (release-1 reached sign-off with 314 fF on a 300 fF pin after a round that
+# counted the net as repaired). The driver of each pin over its limit takes the next size
+# of its family that is not on the dont-use list
+for {set pass 0} {$pass < 4} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set report [sta::redirect_string_end]
+  set upsized 0
+  foreach line [split $report "\n"] {
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} continue
+    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    set master [[$inst getMaster] getName]
+    set bigger ""
+    if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
+      foreach factor {2 4 8 16} {
+        set candidate ${family}_[expr {$size * $factor}]
+        if {[llength [get_lib_cells -quiet */$candidate]] && [lsearch -exact $::env(DONT_USE_CELLS) $candidate] < 0} {
+          set bigger $candidate
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      error "no larger cell than $master for $pin_name ($load against $limit)"
+    }
+    set inst_name [string range $pin_name 0 [string last / $pin_name]-1]
+    puts "fix: $pin_name drives $load against $limit, $inst_name from $master to $bigger"
+    replace_cell $inst_name $bigger
+    incr upsized
+  }
+  if {!$upsized} break
+}
+report_check_types -max_capacitance -max_slew -violators
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
