@@ -23,8 +23,8 @@ the exit of ``egr_out``, and the top level uses the one that matches its floorpl
      - 
      - identical and frozen: outline, clock tree, macros, power grid, all other pins
 
-Figures come from the final blocks, run fix-2 for the base revision and run eco-3 for the ECO revision,
-and from their views, built with sign-off's parasitics of the same databases. Figures marked signoff-4
+Figures come from the blocks of release 1.0, both built in run release-2, and from their views, built
+with sign-off's parasitics of the same databases. Figures marked signoff-4
 come from an earlier routed block with the same outline, pins and grid, and are kept where they show how
 a setting of the view build moves the views.
 
@@ -56,7 +56,7 @@ the west and east edges and the westernmost pin on the north and south edges.
      - 212
      - 68
 
-.. list-table:: North edge, Metal2, pitch 1.44 um within a group (fix-2)
+.. list-table:: North edge, Metal2, pitch 1.44 um within a group (release-2)
    :header-rows: 1
 
    * - Group
@@ -79,7 +79,7 @@ The APB group is ordered ``apb_paddr``, ``apb_penable``, ``apb_pprot``, ``apb_pr
 ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``. ``sdh_clk`` enters above the
 west strip and ``core_clk`` above the east strip.
 
-.. list-table:: East edge, Metal3 (fix-2)
+.. list-table:: East edge, Metal3 (release-2)
    :header-rows: 1
 
    * - Group
@@ -103,7 +103,7 @@ west strip and ``core_clk`` above the east strip.
      - 758.94 to 924.00
      - 1.26
 
-.. list-table:: West edge, Metal3 (fix-2)
+.. list-table:: West edge, Metal3 (release-2)
    :header-rows: 1
 
    * - Group
@@ -125,7 +125,7 @@ west strip and ``core_clk`` above the east strip.
 
 In the ECO revision the 144 ``egr_out`` pins leave the west edge for the west half of the south edge.
 They stand on Metal2 at a pitch of 0.96 um, from x = 14.88 um (bit 0) to 152.16 um (bit 143), in run
-eco-3. No other pin moves, and the second pass-through stage stays in place,
+release-2. No other pin moves, and the second pass-through stage stays in place,
 so the top reroutes only that bus. The order and positions are those of the ECO's pin order file.
 
 Pin order files
@@ -207,7 +207,7 @@ The top's tree must therefore reach each clock pin of the block earlier than its
 block's mean insertion delay. The specification limits core_clk to 3.0 ns of insertion delay and 0.6 ns
 of register skew at every corner.
 
-.. list-table:: core_clk arrival at the registers (runs fix-2 and eco-3)
+.. list-table:: core_clk arrival at the registers (run release-2)
    :header-rows: 1
 
    * - Corner
@@ -218,35 +218,35 @@ of register skew at every corner.
      - Port registers from the mean (ns)
    * - Slow (1.08 V, 125 C)
      - base
-     - 2.352
-     - 2.499
-     - 0.273
-     - +0.122 worst
+     - 2.332
+     - 2.591
+     - 0.412
+     - +0.181 worst
    * - Slow (1.08 V, 125 C)
      - ECO
-     - 2.352
-     - 2.499
-     - 0.273
-     - +0.122 worst
+     - 2.332
+     - 2.591
+     - 0.412
+     - +0.181 worst
    * - Fast (1.32 V, -40 C)
      - base
-     - 1.057
-     - 1.115
-     - 0.116
-     - +0.047 worst
+     - 1.041
+     - 1.132
+     - 0.179
+     - +0.063 worst
    * - Fast (1.32 V, -40 C)
      - ECO
-     - 1.057
-     - 1.113
-     - 0.114
-     - +0.048 worst
+     - 1.041
+     - 1.132
+     - 0.179
+     - +0.062 worst
 
 These are the project's skew script's figures over 3,515 core_clk registers, with 5% OCV on the late
-arrival and the flow's extracted parasitics. The ECO revision keeps the tree, and its figures differ
-from the base's by 2 ps at the fast corner. The Liberty views carry the insertion delay of all three clocks as clock tree path
+arrival and the flow's extracted parasitics. The ECO revision keeps the tree, and its figures equal the
+base's within 1 ps. The Liberty views carry the insertion delay of all three clocks as clock tree path
 arcs, without OCV, so a tool that reads them allows for it directly.
 
-.. list-table:: Clock tree path arcs of the base revision's Liberty views, rising edge, run fix-2 (ns, min to max)
+.. list-table:: Clock tree path arcs of the base revision's Liberty views, rising edge, run release-2 (ns, min to max)
    :header-rows: 1
 
    * - Clock
@@ -254,35 +254,35 @@ arcs, without OCV, so a tool that reads them allows for it directly.
      - Typical
      - Fast
    * - core_clk
-     - 1.963 to 2.370
-     - 1.241 to 1.490
-     - 0.846 to 1.020
+     - 1.970 to 2.456
+     - 1.254 to 1.540
+     - 0.819 to 1.039
    * - sdh_clk
-     - 1.577 to 1.913
-     - 0.985 to 1.200
-     - 0.651 to 0.816
+     - 1.588 to 1.877
+     - 0.996 to 1.178
+     - 0.664 to 0.805
    * - pclk
-     - 1.745 to 1.958
-     - 1.106 to 1.240
-     - 0.727 to 0.853
+     - 1.652 to 1.863
+     - 1.044 to 1.153
+     - 0.691 to 0.796
 
 sdh_clk has a second pair of arcs for its falling-edge registers, which take the clock through a local
-inverter at each channel (1.755 to 1.993 ns at the slow corner). The ECO revision's views carry the same
-arcs within 1 ps. The arcs hold no OCV, so the latest arc lies below the skew script's latest arrival.
+inverter at each channel (1.724 to 2.020 ns at the slow corner). The ECO revision's views carry the same
+arcs. The arcs hold no OCV, so the latest arc lies below the skew script's latest arrival.
 
 Power
 =====
 
 The block's supply pins are its TopMetal1 stripes, vertical and 2.2 um wide, at a pitch of 75.6 um for
-each net: 34 VSS stripes from x = 22.58 um and 33 VDD stripes between them (run fix-2). TopMetal2 is
+each net: 34 VSS stripes from x = 22.58 um and 33 VDD stripes between them (run release-2). TopMetal2 is
 free over the whole block and belongs to the top, which joins its grid to the stripes with TopVia2. The
 abstract blocks Metal1 to TopMetal1 over the whole outline, so the top routes nothing over the block
 below TopMetal2.
 
 Static IR drop inside the block is at most 3% on each rail, measured from the block's own TopMetal1
 pins. That 3% is the block's own share. The drop in the top level's grid up to those pins adds to it, and
-the top budgets its own share separately. Sign-off read 0.19% on VDD and 0.21% on VSS in run fix-2, and
-0.19% and 0.22% in run eco-3.
+the top budgets its own share separately. Sign-off read 0.197% on VDD and 0.211% on VSS in run
+release-2, in both revisions.
 
 Resets and test mode
 ====================
@@ -326,7 +326,7 @@ The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted at 2
 Every flop is on a chain. A chain crosses from one clock domain to another only through a lockup latch,
 and falling-edge flops lead their chain.
 
-.. list-table:: Chains of the final base block (run fix-2), from the scan shift simulation
+.. list-table:: Chains of the base block of release 1.0 (run release-2), from the scan shift simulation
    :header-rows: 1
 
    * - Chain
@@ -404,10 +404,10 @@ SRAM libraries loaded, because with several corners loaded the fast view takes t
 clock-to-output. The views are written from the functional constraints without ``set_driving_cell`` and
 ``set_load``, because the model would otherwise count the clock port's driver into every arc. They hold
 no OCV derate and no input drive or output load of their own, so the top applies its own. Each view has
-901 arcs in runs fix-2 and eco-3. The clock-to-output arcs include the insertion delay, and the corners differ
+901 arcs in run release-2. The clock-to-output arcs include the insertion delay, and the corners differ
 as expected.
 
-.. list-table:: Clock-to-output at 1 fF, rising output, runs fix-2 and eco-3 (ns)
+.. list-table:: Clock-to-output at 1 fF, rising output, run release-2 (ns)
    :header-rows: 1
 
    * - Output
@@ -417,29 +417,29 @@ as expected.
      - Fast
    * - ``odtu_rsp_data[0]``
      - core_clk
-     - 2.733
+     - 2.755
      - 1.720
-     - 1.160
+     - 1.145
    * - ``odtu_ready``
      - core_clk
-     - 4.105
-     - 2.581
-     - 1.733
+     - 4.115
+     - 2.569
+     - 1.709
    * - ``egr_out[0]``, base
      - core_clk
-     - 3.080
-     - 1.936
-     - 1.314
+     - 3.023
+     - 1.901
+     - 1.291
    * - ``egr_out[0]``, ECO
      - core_clk
-     - 3.086
-     - 1.940
-     - 1.316
+     - 3.035
+     - 1.908
+     - 1.295
    * - ``apb_prdata[0]``
      - pclk
-     - 2.362
-     - 1.479
-     - 0.996
+     - 2.280
+     - 1.428
+     - 0.963
 
 ``test_mode`` and ``scan_en`` carry no arcs, because the functional mode holds them at 0, and neither do
 the unread inputs ``apb_paddr[1:0]`` and ``apb_pprot`` or the 21 bits of ``odtu_jc_data`` that are

@@ -8,10 +8,10 @@ propagated clocks and extracted parasitics; the DRC of signoff-1 and repair-1 ha
 Hold is the fast-corner figure with ideal clocks before the clock tree, and sign-off's after
 routing. Overflow is from a trial global route of that placement, or from the flow's global
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
-(``make place-image``), and ``runs/final.png`` the final base block of fix-2, drawn from its database by
+(``make place-image``), and ``runs/final.png`` the base block of release-2, drawn from its database by
 ``flow/pim/layout_dump.tcl`` and ``flow/pim/layout_image.py`` (``make layout-image``); both are
 900 x 600 pixels.
-``runs/signoff.csv`` is written by ``signoff run --record``, here on the block of fix-2 (pim) and eco-2 (pim_eco).
+``runs/signoff.csv`` is written by ``signoff run --record``, here by run release-2 on both revisions.
 Run bench-time (``runs/bench_time.rst``) measured the bench's eleven runs against their 40 s budget
 and is not a flow run, so it has no row below.
 
@@ -258,6 +258,36 @@ and is not a flow run, so it has no row below.
      - 
      - 
      - drc_extra
+   * - release-1
+     - 203273c
+     - ``make signoff`` of baf0505 in a clean clone, base to sign-off (extracted): FAIL, 3 pins over their capacitance limit; stopped
+     - +0.293 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_1
+   * - release-2, base
+     - 203273c
+     - closing fix of 4b3c217 on release-1's second-round block, sign-off (extracted): SIGNOFF PASS, and ``--release`` PASS
+     - +0.291 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_1
+   * - release-2, ECO
+     - 203273c
+     - ECO revision on release-2's base block, sign-off (extracted): SIGNOFF PASS, and ``--release`` PASS
+     - +0.291 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_1
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.
