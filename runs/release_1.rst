@@ -5,7 +5,7 @@ Release-1
 ---------
 
 Release-1 was one ``make signoff`` in a clean clone of commit baf0505, on eight pinned cores for the
-flow (``CPUS=0-7 NUM_CORES=8``) and twelve for sign-off, started at the beginning of a session. It
+flow (``CPUS=0-7 NUM_CORES=8``) and twelve for sign-off. It
 rebuilt the base revision from an empty build folder to GDS, ran the two post-route repair rounds
 and the closing fix, and signed the block off.
 
