@@ -13,8 +13,10 @@ SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 export PIM_ROOT := $(CURDIR)
 
-# threads are fixed, and with CPUS (a taskset list) also pinned, so that runs repeat
-PIN := $(if $(CPUS),taskset -c $(CPUS))
+# threads are fixed, and with CPUS (a taskset list) also pinned, so that runs repeat.
+# Address randomization is turned off as well: OpenROAD orders some sets by pointer, and
+# global placement of one floorplan then differed from run to run at any thread count.
+PIN := setarch $(shell uname -m) -R $(if $(CPUS),taskset -c $(CPUS))
 ORFS := $(PIN) $(MAKE) -j 1 --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(DESIGN_CONFIG) WORK_HOME=$(WORK_HOME) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES)
 OPENROAD := $(PIN) openroad -no_init -threads $(NUM_CORES) -exit
