@@ -70,6 +70,13 @@ puts "clock balance: $inserted delay cells"
 
 remove_fillers
 
+# new buffers are timed on wire-load models until the next extraction, so the smallest is
+# barred until hold repair. Release-4's first round made all 33 of its buffers buf_1, and
+# four of them drove 194 to 336 fF once routed (setup -0.547 ns on sign-off's parasitics).
+# With buf_2 as the smallest, the same round read -0.025 ns and no pin over its capacitance
+# limit (run trial-1).
+set_dont_use [get_lib_cells sg13g2_buf_1]
+
 # the margins cover the change in the parasitics of the nets that are routed again, which
 # left macro pins up to 14% over their slew limit after a round without them
 repair_design -slew_margin 20 -cap_margin 20 -verbose
@@ -78,6 +85,8 @@ repair_design -slew_margin 20 -cap_margin 20 -verbose
 # estimates: signoff-3's second round ended at +0.047 ns in its own view and at -0.069 ns
 # at sign-off.
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+# hold buffers drive short nets beside their loads
+unset_dont_use [get_lib_cells sg13g2_buf_1]
 repair_timing -hold -hold_margin 0.05 -verbose
 detailed_placement
 check_placement
