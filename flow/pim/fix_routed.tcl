@@ -42,19 +42,41 @@ repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -repair_tns 100 -verbo
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
-# capacitance
+# capacitance and slew
 # repair_design finds such pins on routed nets but leaves them, since it rebuilds the nets
 # from estimates (release-1 reached sign-off with 314 fF on a 300 fF pin after a round that
 # counted the net as repaired). The driver of each pin over its limit takes the next size
-# of its family that is not on the dont-use list
+# of its family that is not on the dont-use list. A family without a larger size gets a
+# buf_4 at the driver's output instead, since release-4 reached sign-off with 3.59 ns of
+# slew on a 2.51 ns pin behind an sg13g2_nand4_1, the only size of its family.
+proc pin_driver {pin_name} {
+  set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+  if {[$iterm isOutputSignal]} {
+    return [$iterm getInst]
+  }
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  error "no cell drives $pin_name"
+}
+set added 0
 for {set pass 0} {$pass < 4} {incr pass} {
   sta::redirect_string_begin
-  report_check_types -max_capacitance -violators
+  report_check_types -max_capacitance -max_slew -violators
   set report [sta::redirect_string_end]
-  set upsized 0
+  set drivers [dict create]
   foreach line [split $report "\n"] {
-    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit load]} continue
-    set inst [[sta::sta_to_db_pin [get_pins $pin_name]] getInst]
+    if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name limit value]} continue
+    set inst [pin_driver $pin_name]
+    if {![dict exists $drivers [$inst getName]]} {
+      dict set drivers [$inst getName] [list $inst $pin_name $value $limit]
+    }
+  }
+  if {![dict size $drivers]} break
+  dict for {inst_name entry} $drivers {
+    lassign $entry inst pin_name value limit
     set master [[$inst getMaster] getName]
     set bigger ""
     if {[regexp {^(.*)_(\d+)$} $master -> family size]} {
@@ -66,15 +88,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
         }
       }
     }
-    if {$bigger eq ""} {
-      error "no larger cell than $master for $pin_name ($load against $limit)"
+    if {$bigger ne ""} {
+      puts "fix: $pin_name at $value against $limit, $inst_name from $master to $bigger"
+      replace_cell $inst_name $bigger
+      continue
     }
-    set inst_name [string range $pin_name 0 [string last / $pin_name]-1]
-    puts "fix: $pin_name drives $load against $limit, $inst_name from $master to $bigger"
-    replace_cell $inst_name $bigger
-    incr upsized
+    set output ""
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq ""} {
+      error "no larger cell than $master for $pin_name, and no output net to buffer"
+    }
+    lassign [$inst getLocation] x y
+    set name fix_buffer[incr added]
+    insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets [$output getName]] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $name -net_name ${name}_net
+    puts "fix: $pin_name at $value against $limit, $master has no larger size, $name at its output"
   }
-  if {!$upsized} break
 }
 report_check_types -max_capacitance -max_slew -violators
 report_worst_slack -max -digits 3
