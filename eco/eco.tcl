@@ -45,9 +45,13 @@ set moved_ports [lmap bterm [$block getBTerms] {
 
 # timing and electrical repair
 # the margins and the kept buffers follow the base's post-route repair: the nets routed
-# again are seen only as estimates until the next extraction
+# again are seen only as estimates until the next extraction. For the same reason buf_1 is
+# barred until hold repair: release-4's ECO put a buf_1 into the core reset tree, which drove
+# 314 fF with 1.97 ns of slew once routed, and recovery missed by 0.730 ns.
+set_dont_use [get_lib_cells sg13g2_buf_1]
 repair_design -slew_margin 20 -cap_margin 20 -verbose
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -skip_buffer_removal -verbose
+unset_dont_use [get_lib_cells sg13g2_buf_1]
 repair_timing -hold -hold_margin 0.05 -verbose
 
 # legalize new and resized cells only
