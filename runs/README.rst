@@ -13,7 +13,8 @@ route. ``runs/place.png`` is the placement picture of place-6, written by ``flow
 900 x 600 pixels.
 ``runs/signoff.csv`` is written by ``signoff run --record``, here by run release-2 on both revisions.
 Run bench-time (``runs/bench_time.rst``) measured the bench's eleven runs against their 40 s budget
-and is not a flow run, so it has no row below.
+and is not a flow run, so it has no row below. Neither have runs repeat-1 to repeat-4
+(``runs/repeat.rst``), which compared global placements byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -288,6 +289,56 @@ and is not a flow run, so it has no row below.
      - 52.0% / 
      - 30,506 logic
      - release_1
+   * - release-3
+     - 203273c
+     - ``make signoff`` of 74de07f in a clean clone, stopped past the clock tree to restart with randomization off
+     - 
+     - 
+     - 
+     - 
+     - 52.0% / 
+     - 
+     - release_4
+   * - release-4, base
+     - 203273c
+     - ``make signoff`` of 64341e1 in a clean clone, base to sign-off (extracted): FAIL, one net over its slew limit
+     - +0.191 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_4
+   * - release-4, ECO
+     - 203273c
+     - ECO revision on release-4's base block, sign-off (extracted): FAIL, electrical and recovery
+     - -0.730 (recovery) / -40.59
+     - 
+     - 
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_4
+   * - trial-1
+     - 203273c
+     - first repair round of release-4's base with buf_1 barred, sign-off's parasitics
+     - -0.025 / 
+     - 
+     - +0.048
+     - 
+     - 52.0% / 
+     - 
+     - release_4
+   * - fix-trial-1
+     - 203273c
+     - changed closing fix on release-4's second-round block, sign-off (parasitics, electrical, slack): PASS
+     - +0.191 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 
+     - release_4
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

@@ -67,8 +67,16 @@ It was not built by one `make signoff`, as the release run should be. Release-1,
 baf0505, failed the base's sign-off on three pins over their capacitance limit (worst 314.1 fF against
 300 fF), which the closing fix of that commit could not mend; the fix was changed in 4b3c217 and run on
 release-1's second-round block, and every step from the closing fix on then ran in release-2. The
-scripts before the closing fix are the same in both commits. A one-piece `make signoff` of 4b3c217 has
-not run, and since global placement does not repeat exactly, it would build a block of its own.
+scripts before the closing fix are the same in both commits.
+
+The next one-piece run, release-4 (`make signoff` of 64341e1, whose flow differs from 4b3c217 only
+in running with address randomization off), failed the base's sign-off too, on one net over its
+slew limit (3.595 ns against 2.507 ns behind an `sg13g2_nand4_1`), with setup at +0.191 ns and hold
+at +0.050 ns (runs/release_4.rst). Its ECO revision, built on that block, failed on the same net and
+on a recovery path (-0.730 ns) through a buffer that the ECO stage had put into the core reset tree.
+The closing fix, the repair rounds and the ECO stage were changed for these causes, and each change
+was tried on release-4's databases, but no `make signoff` has run with them, so release 1.0 stays as
+above.
 
 ## What is closed and what is open
 
@@ -80,17 +88,21 @@ post-route repair and the closing fix, the base revision's sign-off and own chec
 sign-off and own checks, and the hand-off views of both revisions (GDS, netlists, LEF, Liberty at three
 corners each written in its own session, SPEF, SDC, pin order file), built with sign-off's parasitics
 and passing their own consistency check, all in run release-2. The kit's extra DRC rules ran clean on
-the base block of fix-2 (runs/drc_extra.rst). CI (`.ci/run`) passed on a clean clone of 4b3c217
-with an empty HOME in 13 min 40 s, on eight pinned cores shared with the release runs.
+the base block of fix-2 (runs/drc_extra.rst). CI (`.ci/run`) passed on a clean clone of c64f0d4
+with an empty HOME in 8 min 40 s, on eight pinned cores.
 
 Open:
 
-- The release was not built by one `make signoff` run (section Release). A one-piece run of 4b3c217
-  is the next release run.
-- Global placement did not repeat at a fixed thread count: from byte-identical netlist and floorplan,
-  release-1's placement departed from signoff-5's in its first iteration. Every rebuild is therefore a new block
-  that needs its own sign-off, and the closing fix mends only the misses that it is written for
-  (setup by upsizing, capacitance by upsizing the driver).
+- The release was not built by one `make signoff` run (section Release). Release-4, the one-piece
+  run of 64341e1, failed the base's sign-off on one net over its slew limit, and its ECO on that
+  net and on recovery. The closing fix now also takes slew misses and buffers a driver that has no
+  larger size, and neither the repair rounds nor the ECO stage insert `sg13g2_buf_1` before hold
+  repair (runs/release_4.rst). A one-piece run with these changes is the next release run.
+- A rebuild repeats only in a clone at the same path, with the same environment, make command and
+  thread count: the flow now runs with address space layout randomization off, since global
+  placement followed the heap's addresses, and those still move with the size of the environment
+  (runs/repeat.rst). It was shown byte for byte through global route, not through detailed routing.
+  Every other rebuild is a new block that needs its own sign-off.
 - The kit's extra DRC rules have not run on the release blocks. A run on release-2's base block was
   stopped unfinished to free the machine for the release runs. They ran clean on fix-2's block (862
   rules, runs/drc_extra.rst), and sign-off's release leaves them out above 10,000 cells.
@@ -142,8 +154,7 @@ with its SRAMs under `$PDK_ROOT`. Nothing else is installed.
 which runs `make ci`: the model's self-test, `signoff run signoff/pim.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, and the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
-check. It took 13 min 40 s on a clean clone of 4b3c217 with an empty HOME, on eight pinned cores
-shared with the release runs.
+check. It took 8 min 40 s on a clean clone of c64f0d4 with an empty HOME, on eight pinned cores.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement, with
 the timing report and picture), `make route-trial` (a trial global route of the placement),
@@ -169,4 +180,5 @@ project's own checks, builds the ECO revision on the result (`make eco`), signs 
 both revisions from sign-off's parasitics. Every step after the base's GDS, also run alone by `make
 signoff-checks`, runs whatever the others give, and the target exits non-zero if anything failed. The
 base part took 2 h 43 min on eight cores in release-1, and the steps from the closing fix on took
-2 h 12 min in release-2, beside the release run of the base.
+2 h 12 min in release-2, beside the release run of the base. The whole of release-4 took 4 h 51 min,
+with other runs beside it for most of that time.
