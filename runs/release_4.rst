@@ -62,7 +62,7 @@ does not have, and handled capacitance only.
 The repair rounds also made the block worse before the closing fix mended it. Every buffer that
 their ``repair_design`` inserted was an ``sg13g2_buf_1``, because the new nets are timed on
 wire-load models until the next extraction. On sign-off's parasitics of the first round's block,
-four of them drove 194 to 336 fF, ``fanout25112`` with a slew of 2.11 ns, and setup read -0.547 ns
+four of those on the worst paths drove 143 to 336 fF, ``fanout25112`` with a slew of 2.11 ns, and setup read -0.547 ns
 (``core_map[7]``); the second round added 14 more buf_1 and its block read -1.673 ns, a recovery
 path through the reset tree. The closing fix's upsizing brought setup back to +0.191 ns at sign-off.
 
@@ -70,8 +70,8 @@ Fixes
 -----
 
 Run trial-1 repeated release-4's first round on its base block with ``sg13g2_buf_1`` barred from
-``repair_design`` and setup repair (hold repair keeps it). The same 33 buffers came out as buf_2,
-one as buf_8. On sign-off's parasitics of the trial's block:
+``repair_design`` and setup repair (hold repair keeps it), the change of commit 51d8744. The same
+33 buffers came out as buf_2, one as buf_8. On sign-off's parasitics of the trial's block:
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +93,8 @@ one as buf_8. On sign-off's parasitics of the trial's block:
      - 2 (the nand4_1 net)
 
 The closing fix now also takes pins over their slew limit, mends a load pin at its net's driver,
-and puts an ``sg13g2_buf_4`` at the output of a driver whose family has no larger size. Run
+and puts an ``sg13g2_buf_4`` at the output of a driver whose family has no larger size (commit
+00196db). Run
 fix-trial-1 ran the changed fix on release-4's second-round block with its sign-off parasitics::
 
     fix: wire24250/A at 3.59 against 2.51, sg13g2_nand4_1 has no larger size, fix_buffer1 at its output
@@ -107,7 +108,6 @@ Sign-off's parasitics, electrical and slack checks then passed on the fixed bloc
     figures: period_ns=7.348 setup_slack_ns=0.19093 hold_slack_ns=0.050369
 
 The other checks of sign-off were not run on it.
-
 
 ECO revision and views
 ----------------------

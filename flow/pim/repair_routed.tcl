@@ -72,7 +72,7 @@ remove_fillers
 
 # new buffers are timed on wire-load models until the next extraction, so the smallest is
 # barred until hold repair. Release-4's first round made all 33 of its buffers buf_1, and
-# four of them drove 194 to 336 fF once routed (setup -0.547 ns on sign-off's parasitics).
+# four of them drove 143 to 336 fF once routed (setup -0.547 ns on sign-off's parasitics).
 # With buf_2 as the smallest, the same round read -0.025 ns and no pin over its capacitance
 # limit (run trial-1).
 set_dont_use [get_lib_cells sg13g2_buf_1]
