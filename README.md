@@ -98,11 +98,11 @@ Open:
   net and on recovery. The closing fix now also takes slew misses and buffers a driver that has no
   larger size, and neither the repair rounds nor the ECO stage insert `sg13g2_buf_1` before hold
   repair (runs/release_4.rst). A one-piece run with these changes is the next release run.
-- A rebuild repeats only in a clone at the same path, with the same environment, make command and
-  thread count: the flow now runs with address space layout randomization off, since global
-  placement followed the heap's addresses, and those still move with the size of the environment
-  (runs/repeat.rst). It was shown byte for byte through global route, not through detailed routing.
-  Every other rebuild is a new block that needs its own sign-off.
+- A rebuild is known to repeat only in a clone at the same path, with the same environment, make
+  command and thread count: the flow now runs with address space layout randomization off, since
+  global placement followed the heap's addresses, and those still move with the size of the
+  environment (runs/repeat.rst). It was shown byte for byte through global route, not through
+  detailed routing. Every other rebuild is a new block that needs its own sign-off.
 - The kit's extra DRC rules have not run on the release blocks. A run on release-2's base block was
   stopped unfinished to free the machine for the release runs. They ran clean on fix-2's block (862
   rules, runs/drc_extra.rst), and sign-off's release leaves them out above 10,000 cells.
