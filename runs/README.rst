@@ -339,6 +339,16 @@ and is not a flow run, so it has no row below. Neither have runs repeat-1 to rep
      - 52.0% / 
      - 
      - release_4
+   * - eco-trial-2
+     - 203273c
+     - changed ECO stage on fix-trial-1's block, sign-off (frozen, parasitics, electrical, slack): PASS
+     - +0.146 / 0
+     - met, met
+     - +0.050
+     - 
+     - 52.0% / 
+     - 
+     - release_4
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

@@ -135,5 +135,22 @@ parasitics and passed their consistency check. The run ended after 4 h 51 min wi
 and ``signoff run --release`` was not run on either configuration. ``runs/signoff.csv`` keeps
 release-2's figures, since release-4 signed nothing off.
 
-The changed ECO stage has not run on a block yet. No ``make signoff`` has run with the three
-changes, so release 1.0 stays the one of runs release-1 and release-2.
+Run eco-trial-2 ran the changed ECO stage (commit c64f0d4) on fix-trial-1's block with that
+block's sign-off parasitics, on three cores beside a release run. An earlier attempt, eco-trial-1,
+ended unfinished when its session ended. The stage inserted three buffers, none of them a buf_1,
+and resized 16 cells on recovery paths of the sdh write control::
+
+    [INFO RSZ-0038] Inserted 3 buffers in 29 nets.
+    [INFO RSZ-0051] Resized 16 instances: 16 up, 0 up match, 0 down, 0 VT
+    eco: 17 cells new, moved or resized, 171 nets routed again
+
+Sign-off's frozen, parasitics, electrical and slack checks then passed on the ECO block::
+
+    PASS  frozen       9 of 9 items passed, 166 s
+    PASS  electrical   19 of 19 items passed, 520 s
+    PASS  parasitics   3 of 3 items passed, 522 s
+    PASS  slack        36 of 36 items passed, 523 s
+    figures: period_ns=7.348 setup_slack_ns=0.14618 hold_slack_ns=0.050377
+
+The disturbed-cell check counted 3 added, 8 moved and 6 resized cells, 17 of 45,410 (0.04%), and
+no new or moved flop. The other checks of sign-off and the other own checks were not run on it.
