@@ -118,10 +118,17 @@ repair:
 	signoff run signoff/pim.toml -D variant=repaired_2 --only parasitics --out build/signoff_repaired_2
 	$(MAKE) --no-print-directory fix
 
-# the closing fix alone, on the second round's block and its sign-off parasitics
+# the closing fix alone, on the second round's block and its sign-off parasitics, in two
+# passes. The first pass routes its resized cells again, which moves the parasitics of their
+# nets and neighbours (release-6: +0.124 ns in the fix's own view, -0.007 ns at sign-off), so
+# the second pass sizes again on sign-off's extraction of the first pass's block
+FIX_PASS := $(CURDIR)/build/pim/fixed_1
 fix:
-	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(SECOND_ROUND) ROUND_TO=$(REPAIRED) \
+	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(SECOND_ROUND) ROUND_TO=$(FIX_PASS) \
 	  ROUND_SPEF=$(CURDIR)/build/signoff_repaired_2/parasitics ROUND_SCRIPT=$(CURDIR)/flow/pim/fix_stage.tcl
+	signoff run signoff/pim.toml -D variant=fixed_1 --only parasitics --out build/signoff_fixed_1
+	$(MAKE) --no-print-directory repair-round ROUND_FROM=$(FIX_PASS) ROUND_TO=$(REPAIRED) \
+	  ROUND_SPEF=$(CURDIR)/build/signoff_fixed_1/parasitics ROUND_SCRIPT=$(CURDIR)/flow/pim/fix_stage.tcl
 
 ROUND_SCRIPT = $(CURDIR)/flow/pim/repair_stage.tcl
 ROUND_RESULTS = $(ROUND_TO)/results/ihp-sg13g2/pim/base
@@ -183,8 +190,8 @@ floorplan-check-final:
 # runs whatever the others give, and any failure stops the target non-zero at the end. Each
 # sign-off run records its figures in runs/signoff.csv, which is committed from this run
 signoff:
-	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(SECOND_ROUND) $(REPAIRED) $(ECO) build/signoff_base build/signoff_repaired_1 \
-  build/signoff_repaired_2 build/signoff build/signoff_eco build/views
+	rm -rf $(WORK_HOME) $(FIRST_ROUND) $(SECOND_ROUND) $(FIX_PASS) $(REPAIRED) $(ECO) build/signoff_base \
+  build/signoff_repaired_1 build/signoff_repaired_2 build/signoff_fixed_1 build/signoff build/signoff_eco build/views
 	$(MAKE) --no-print-directory finish repair-parasitics repair layout-image
 	$(MAKE) --no-print-directory signoff-checks
 

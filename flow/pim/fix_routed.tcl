@@ -37,8 +37,10 @@ global_route -start_incremental
 
 # setup
 # a pin swap read +0.173 ns on the old parasitics and -0.120 ns once its nets were routed
-# again (fix-1), so only upsizing is used, which keeps the wires and their loads
-repair_timing -setup -setup_margin 0.1 -sequence "sizeup" -repair_tns 100 -verbose
+# again (fix-1), so only upsizing is used, which keeps the wires and their loads. Routing the
+# resized cells' nets again still cost 0.131 ns on release-6's worst path (+0.124 ns here,
+# -0.007 ns at sign-off), so the margin is about twice that
+repair_timing -setup -setup_margin 0.25 -sequence "sizeup" -repair_tns 100 -verbose
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
