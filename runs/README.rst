@@ -349,6 +349,56 @@ and is not a flow run, so it has no row below. Neither have runs repeat-1 to rep
      - 52.0% / 
      - 
      - release_4
+   * - release-5
+     - 203273c
+     - ``make signoff`` of 978ee00 in a clean clone, ended in the second repair round when its machine was replaced
+     - 
+     - 
+     - 
+     - 
+     - 52.0% / 
+     - 
+     - release_6
+   * - release-6, base
+     - 203273c
+     - ``make signoff`` of b175c52 in a clean clone, base to sign-off (extracted): FAIL, one setup endpoint
+     - -0.007 / -0.007
+     - met, met
+     - +0.052
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_6
+   * - release-6, ECO
+     - 203273c
+     - ECO revision on release-6's base block, sign-off (extracted): SIGNOFF PASS
+     - +0.050 / 0
+     - met, met
+     - +0.052
+     - 
+     - 52.0% / 
+     - 30,506 logic
+     - release_6
+   * - fix-trial-2
+     - 203273c
+     - closing fix of 786c0c0 (0.25 ns margin, two passes) on release-6's second-round block, sign-off (extracted): every check passed but the record comparison with release-2's figures
+     - +0.215 / 0
+     - met, met
+     - +0.052
+     - 
+     - 52.0% / 
+     - 
+     - release_6
+   * - eco-trial-3
+     - 203273c
+     - ECO revision on fix-trial-2's block, sign-off (extracted): every check passed but the record comparison with release-2's figures
+     - +0.203 / 0
+     - met, met
+     - +0.052
+     - 
+     - 52.0% / 
+     - 
+     - release_6
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

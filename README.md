@@ -75,8 +75,18 @@ slew limit (3.595 ns against 2.507 ns behind an `sg13g2_nand4_1`), with setup at
 at +0.050 ns (runs/release_4.rst). Its ECO revision, built on that block, failed on the same net and
 on a recovery path (-0.730 ns) through a buffer that the ECO stage had put into the core reset tree.
 The closing fix, the repair rounds and the ECO stage were changed for these causes, and each change
-was tried on release-4's databases, but no `make signoff` has run with them, so release 1.0 stays as
-above.
+was tried on release-4's databases.
+
+Release-6, one `make signoff` of b175c52 with those changes, failed the base's sign-off on one setup
+endpoint by 0.007 ns, the write-pointer decode of tributary 6, after the closing fix had read
++0.124 ns before routing its resized cells again (runs/release_6.rst). Every other check passed on
+the base. The ECO revision built on that block gave SIGNOFF PASS (setup +0.050 ns, 2 of 45,398 cells
+disturbed). A release needs both revisions, so release 1.0 stays as above. The closing fix now sizes
+to a 0.25 ns margin and runs twice (786c0c0). On release-6's second-round block it gave setup
++0.215 ns at sign-off (run fix-trial-2), and full sign-off runs of that block and of the ECO revision
+built on it (run eco-trial-3, setup +0.203 ns) passed every check but the comparison with release-2's
+recorded figures, which a release run replaces by recording its own. No `make signoff` has run with
+that change.
 
 ## What is closed and what is open
 
@@ -93,22 +103,26 @@ with an empty HOME in 8 min 40 s, on eight pinned cores.
 
 Open:
 
-- The release was not built by one `make signoff` run (section Release). Release-4, the one-piece
-  run of 64341e1, failed the base's sign-off on one net over its slew limit, and its ECO on that
-  net and on recovery. The closing fix now also takes slew misses and buffers a driver that has no
-  larger size, and neither the repair rounds nor the ECO stage insert `sg13g2_buf_1` before hold
-  repair (runs/release_4.rst). A one-piece run with these changes is the next release run.
-- A rebuild is known to repeat only in a clone at the same path, with the same environment, make
-  command and thread count: the flow now runs with address space layout randomization off, since
-  global placement followed the heap's addresses, and those still move with the size of the
-  environment (runs/repeat.rst). It was shown byte for byte through global route, not through
-  detailed routing. Every other rebuild is a new block that needs its own sign-off.
+- The release was not built by one `make signoff` run (section Release). Release-6, the one-piece
+  run of b175c52, failed the base's sign-off by 0.007 ns on one setup endpoint (runs/release_6.rst),
+  and release-4 before it on one net over its slew limit (runs/release_4.rst). The closing fix was
+  changed for each, and each change passed sign-off's timing and electrical checks on the failed
+  run's own blocks, but a one-piece run of 786c0c0 is the next release run.
+- A rebuild is known to repeat only with the same environment, make command and thread count: the
+  flow now runs with address space layout randomization off, since global placement followed the
+  heap's addresses, and those still move with the size of the environment (runs/repeat.rst). It was
+  shown byte for byte through global route, not through detailed routing. Release-6 printed the
+  same repair lines and slacks as release-5 through the second repair round, on another machine and
+  at another clone path, but their blocks were not compared. Every other rebuild is a new block that
+  needs its own sign-off.
 - The kit's extra DRC rules have not run on the release blocks. A run on release-2's base block was
   stopped unfinished to free the machine for the release runs. They ran clean on fix-2's block (862
   rules, runs/drc_extra.rst), and sign-off's release leaves them out above 10,000 cells.
-- The longest base path is the write-pointer decode from the synchronizers, which the placer puts in
-  the west strip, to the read addresses in the east strip (+0.291 ns in release-2). Placing the
-  synchronizers at the east end would remove it at its cause. That is not done.
+- The longest base path is the write-pointer decode from the synchronizers, which the placer puts
+  in the west strip, to the read control in the east strip, about 1,470 um apart in release-6, through
+  a net of about 380 fF and a chain of nine `sg13g2_xor2_1` (+0.291 ns in release-2, -0.007 ns in
+  release-6 before the changed closing fix). Placing the synchronizers at the east end would remove
+  it at its cause. That is not done.
 - Sign-off's mutant check lists three survivors: 21 and 92 are equivalent, and 6 needs 8,192 negative
   justifications of one tributary, out of the bench's reach (tests/README.rst, section Surviving
   mutants).
@@ -161,7 +175,9 @@ the timing report and picture), `make route-trial` (a trial global route of the 
 `make cts` and `make skew` (the clock tree and the project's skew script), `make route` and
 `make finish` (routing, fill, final report and GDS), `make repair` (two rounds of post-route
 repair against sign-off's parasitics and the closing fix), `make fix` (the closing fix alone, which
-only resizes cells: upsizing for setup, and the next size for a driver over its capacitance limit),
+only resizes cells: upsizing for setup to a 0.25 ns margin, and the next size, or a buf_4 where the
+family has none, for a driver over its capacitance or slew limit; it runs twice, the second time on
+sign-off's extraction of the first),
 `make final-checks` (skew and insertion delay on the routed block, the
 scan shift simulation, the floorplan and scan check, the model self-test and the four-state
 reset simulation), `make model` (regenerates the bench cases), and `make views` and `make views-eco`
@@ -181,4 +197,5 @@ both revisions from sign-off's parasitics. Every step after the base's GDS, also
 signoff-checks`, runs whatever the others give, and the target exits non-zero if anything failed. The
 base part took 2 h 43 min on eight cores in release-1, and the steps from the closing fix on took
 2 h 12 min in release-2, beside the release run of the base. The whole of release-4 took 4 h 51 min,
-with other runs beside it for most of that time.
+with other runs beside it for most of that time, and release-6 took 3 h 26 min on a nearly idle
+machine.
