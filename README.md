@@ -98,8 +98,8 @@ post-route repair and the closing fix, the base revision's sign-off and own chec
 sign-off and own checks, and the hand-off views of both revisions (GDS, netlists, LEF, Liberty at three
 corners each written in its own session, SPEF, SDC, pin order file), built with sign-off's parasitics
 and passing their own consistency check, all in run release-2. The kit's extra DRC rules ran clean on
-the base block of fix-2 (runs/drc_extra.rst). CI (`.ci/run`) passed on a clean clone of c64f0d4
-with an empty HOME in 8 min 40 s, on eight pinned cores.
+the base block of fix-2 (runs/drc_extra.rst). CI (`.ci/run`) passed on a clean clone of c01761a
+with an empty HOME in 7 min 6 s, on eight pinned cores.
 
 Open:
 
@@ -107,7 +107,9 @@ Open:
   run of b175c52, failed the base's sign-off by 0.007 ns on one setup endpoint (runs/release_6.rst),
   and release-4 before it on one net over its slew limit (runs/release_4.rst). The closing fix was
   changed for each, and each change passed sign-off's timing and electrical checks on the failed
-  run's own blocks, but a one-piece run of 786c0c0 is the next release run.
+  run's own blocks, but a one-piece run of 786c0c0 is the next release run. `signoff/pending` lists
+  no row for release-6's miss, because sign-off fails a pending row under which nothing fails, and
+  setup passed on fix-trial-2's block, the block that the landed flow is expected to reach.
 - A rebuild is known to repeat only with the same environment, make command and thread count: the
   flow now runs with address space layout randomization off, since global placement followed the
   heap's addresses, and those still move with the size of the environment (runs/repeat.rst). It was
@@ -168,7 +170,7 @@ with its SRAMs under `$PDK_ROOT`. Nothing else is installed.
 which runs `make ci`: the model's self-test, `signoff run signoff/pim.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, and the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
-check. It took 8 min 40 s on a clean clone of c64f0d4 with an empty HOME, on eight pinned cores.
+check. It took 7 min 6 s on a clean clone of c01761a with an empty HOME, on eight pinned cores.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement, with
 the timing report and picture), `make route-trial` (a trial global route of the placement),
