@@ -39,3 +39,9 @@ shape, no differing cell).
 Not checked: the density rules (``decks.density`` is not set), and the inside of the SRAM macros,
 which sign-off treats as black boxes. The run covers fix-2's block only. A later block is checked
 with the main rules in its own sign-off run, and with the extra rules only where its record says so.
+
+Run drc-extra-2 started the same check on fix-trial-2's block (runs/release_6.rst) on fourteen
+cores, with ``-D variant=repaired --only drc``. It was stopped after 55 minutes, to land the session's
+work, with two of the nine marker databases unwritten (extra rules, parts 0 and 4). The seven that
+were written (front end, back end, wells, and extra parts 1, 2, 3 and 5) hold no marker. The stopped
+run is no result for the extra rules, and their parts 0 and 4 have not run on any block since fix-2.

@@ -117,9 +117,10 @@ Open:
   same repair lines and slacks as release-5 through the second repair round, on another machine and
   at another clone path, but their blocks were not compared. Every other rebuild is a new block that
   needs its own sign-off.
-- The kit's extra DRC rules have not run on the release blocks. A run on release-2's base block was
-  stopped unfinished to free the machine for the release runs. They ran clean on fix-2's block (862
-  rules, runs/drc_extra.rst), and sign-off's release leaves them out above 10,000 cells.
+- The kit's extra DRC rules have not run on the release blocks. Runs on release-2's base block and
+  on fix-trial-2's block were stopped unfinished, the second with seven of nine parts written and no
+  marker in them. They ran clean on fix-2's block (862 rules, runs/drc_extra.rst), and sign-off's
+  release leaves them out above 10,000 cells.
 - The longest base path is the write-pointer decode from the synchronizers, which the placer puts
   in the west strip, to the read control in the east strip, about 1,470 um apart in release-6, through
   a net of about 380 fF and a chain of nine `sg13g2_xor2_1` (+0.291 ns in release-2, -0.007 ns in
