@@ -459,9 +459,9 @@ as expected.
      - 1.070
 
 ``test_mode`` and ``scan_en`` carry no arcs, because the functional mode holds them at 0, and neither do
-the unread inputs ``apb_paddr[1:0]`` and ``apb_pprot`` or the 21 bits of ``odtu_jc_data`` that are
-constant 0. The shift mode is timed with the netlist and SPEF. VDD and VSS are pins of the abstract and
-the LVS netlist only.
+the unread inputs ``apb_paddr[1:0]`` and ``apb_pprot`` or the nine bits of ``odtu_jc_data`` that are
+constant 0 (bits 23:21, 15:13 and 7:5, the leading zeros of JC4, JC5 and JC6). The shift mode is timed
+with the netlist and SPEF. VDD and VSS are pins of the abstract and the LVS netlist only.
 
 The kit has one OpenRCX rule set, and it serves all three corners, so the three SPEF files of a default
 build hold the same extraction. Cut resistances are set from the kit's technology LEF before extraction.
