@@ -300,7 +300,7 @@ that applies.
 An ``inc`` or ``dec`` that arrives while ``since`` is below 3 counts as ``inv``. ``since`` counts the
 received pointers since the last pointer change and saturates at 3. Every received pointer advances it,
 invalid and AIS pointers included, and each pointer is classified with the value before its own update.
-A pointer change (an accepted ``inc`` or ``dec``, an ``ndf`` other than the eighth in a row, or a third ``new``, which covers every
+A pointer change (an accepted ``inc`` or ``dec``, an ``ndf`` in NORM or AIS other than the eighth in a row, or a third ``new``, which covers every
 entry into NORM) sets ``since`` to 0. The first justification after acquisition can therefore be
 accepted in the fourth frame after it.
 
@@ -369,7 +369,7 @@ NDF-enabled pointers lead to LOP (ITU-T G.783, Annex C).
      - none
    * - LOP
      - ndf
-     - count, NORM, ``cur = v``, resync
+     - count
    * - LOP
      - new
      - count, and at the third go to NORM with ``cur = v`` and resync

@@ -34,35 +34,46 @@ class Builder:
         self.overrides = {}
         self.windows = []
         self.expected = []
+        self.lead = 0
 
     def justify(self, t, f, act):
-        self.actions[(f, t)] = (act, 0, None)
+        self.actions[(self.lead + f, t)] = (act, 0, None)
 
     def ndf_jump(self, t, f, offset):
-        self.actions[(f, t)] = (ACT_NONE, 1, offset)
-        self.overrides[(f, pointer_au4(self.scenario.map_value, t))] = pointer_word(offset, ndf=NDF_ENABLED)
+        self.actions[(self.lead + f, t)] = (ACT_NONE, 1, offset)
+        g = pointer_au4(self.scenario.map_value, t)
+        self.overrides[(self.lead + f, g)] = pointer_word(offset, ndf=NDF_ENABLED)
 
     def silent_jump(self, t, f, offset):
-        self.actions[(f, t)] = (ACT_NONE, 1, offset)
+        self.actions[(self.lead + f, t)] = (ACT_NONE, 1, offset)
 
     def send(self, g, frames, word):
         for f in frames:
-            self.overrides[(f, g)] = word
+            self.overrides[(self.lead + f, g)] = word
 
     def send_invalid(self, g, frames):
         for i, f in enumerate(frames):
-            self.overrides[(f, g)] = ("invalid", i % 4)
+            self.overrides[(self.lead + f, g)] = ("invalid", i % 4)
 
     def expect(self, f, g, **values):
-        self.expected.append((f, g, values))
+        self.expected.append((self.lead + f, g, values))
 
-    # every pointer taken by NDF in frame 0, so that the first justification is accepted in frame 4
+    def window(self, t, first, last):
+        self.windows.append((t, self.lead + first, self.lead + last))
+
+    # an NDF-enabled pointer in frame 0 leaves every context in LOP, and the normal pointers of frames 1 to 3
+    # take it to NORM; frames given after this call count from frame 3, so a justification is accepted from
+    # their frame 4 on
     def ndf_start(self):
         for t in self.scenario.tributaries():
             g = pointer_au4(self.scenario.map_value, t)
             offset = self.scenario.offsets[t]
             self.send(g, [0], pointer_word(offset, ndf=NDF_ENABLED))
-            self.expect(0, g, event="ndf", state="NORM", cur=offset)
+            self.expect(0, g, event="ndf", state="LOP", cur=0, resync=False)
+            for f in (1, 2):
+                self.expect(f, g, event="new", state="LOP")
+            self.expect(3, g, event="new", state="NORM", cur=offset, resync=True)
+        self.lead = 3
 
     def build(self):
         scenario = self.scenario
@@ -101,7 +112,7 @@ def steady(name="steady", frames=12, seed=0x3C5A0F01):
 
 
 def just():
-    builder = Builder("just", 9, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
+    builder = Builder("just", 12, 0xFF00, [10, 782, 0, 500, 300, 200, 781, 781], 0x3C5A0F02)
 
     builder.ndf_start()
     builder.justify(0, 4, ACT_POSITIVE)
@@ -156,7 +167,7 @@ def just():
     # new offset on tributary 5, one old pointer in between restarts the count
     builder.silent_jump(5, 3, 450)
     builder.send(17, [4], pointer_word(200))
-    builder.windows.append((5, 3, 7))
+    builder.window(5, 3, 7)
     for f, event in ((3, "new"), (4, "norm"), (5, "new"), (6, "new")):
         builder.expect(f, 17, event=event, cur=200)
     builder.expect(7, 17, event="new", cur=450, resync=True)
@@ -164,7 +175,7 @@ def just():
 
 
 def alarm():
-    builder = Builder("alarm", 17, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
+    builder = Builder("alarm", 19, 0xFF00, [50, 300, 700, 5, 150, 430, 610, 777], 0x3C5A0F03)
 
     # tributary 0: whole AU-4-4c in AIS, back by three valid pointers
     for g in (0, 4, 8, 12):
@@ -204,20 +215,24 @@ def alarm():
     builder.send(3, [14, 15], AIS_WORD)
     builder.expect(4, 3, event="inv", state="NORM", cur=5)
     builder.expect(12, 3, state="NORM")
-    for f in range(3, 17):
+    for f in range(3, 19):
         builder.expect(f, 3, state="NORM", cur=5)
     builder.send(7, range(8, 11), AIS_WORD)
     builder.expect(10, 7, state="AISC")
     builder.expect(13, 7, state="CONC")
 
-    # tributary 4: AIS, AIS to LOP after 8 invalid pointers, back by NDF
+    # tributary 4: AIS, AIS to LOP after 8 invalid pointers, an NDF to offset 0 that keeps LOP, and back by
+    # three new pointers
     builder.send(16, range(3, 6), AIS_WORD)
     builder.send_invalid(16, range(6, 14))
     builder.ndf_jump(4, 14, 0)
     builder.expect(5, 16, state="AIS")
     builder.expect(12, 16, state="AIS")
     builder.expect(13, 16, state="LOP")
-    builder.expect(14, 16, state="NORM", event="ndf", cur=0)
+    builder.expect(14, 16, state="LOP", event="ndf", cur=150, resync=False)
+    builder.expect(15, 16, state="LOP", event="new", cur=150)
+    builder.expect(16, 16, state="LOP", event="new", cur=150)
+    builder.expect(17, 16, state="NORM", event="new", cur=0, resync=True)
 
     # tributary 5: LOPC on one member, an AIS in between does not count
     builder.send_invalid(25, range(3, 11))
@@ -259,7 +274,7 @@ def alarm():
 
 
 def vc16c():
-    builder = Builder("vc16c", 9, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
+    builder = Builder("vc16c", 12, 0xFF02, [5, 200, 400, 600, 700, 0, 0, 0], 0x3C5A0F04)
     builder.ndf_start()
     builder.justify(4, 4, ACT_POSITIVE)
     builder.justify(4, 8, ACT_NEGATIVE)
@@ -267,7 +282,7 @@ def vc16c():
     builder.expect(4, 16, event="inc", cur=701)
     builder.expect(8, 16, event="dec", cur=700)
     builder.expect(5, 0, event="dec", cur=4)
-    for f in range(2, 9):
+    for f in range(9):
         builder.expect(f, 31, state="CONC")
     for g, f, word in ((17, 3, I_BITS), (18, 3, D_BITS), (19, 4, I_BITS), (17, 6, D_BITS), (18, 6, I_BITS),
                        (19, 7, D_BITS)):
@@ -280,18 +295,23 @@ def reset():
     return Builder("reset", 16, 0xFF01, [6, 0, 0, 0, 0, 14, 1, 391], 0x3C5A0F05)
 
 
-# tributary 4 takes eight NDF-enabled pointers in a row, the eighth of which is LOP
+# tributary 4 takes ten NDF-enabled pointers in a row, the eighth of which is LOP, and the last two keep LOP
 def repairs():
-    builder = Builder("repairs", 12, 0x1101, [10, 0, 0, 0, 5, 30, 60, 90], 0x3C5A0F06)
+    builder = Builder("repairs", 17, 0x1101, [10, 0, 0, 0, 5, 30, 60, 90], 0x3C5A0F06)
     builder.ndf_start()
     builder.justify(0, 4, ACT_POSITIVE)
     builder.justify(0, 8, ACT_NEGATIVE)
     builder.expect(4, 0, event="inc", cur=11)
     builder.expect(8, 0, event="dec", cur=10)
-    for i, f in enumerate(range(4, 12)):
-        builder.ndf_jump(4, f, 12 + 7 * i)
-        builder.expect(f, 16, event="ndf", state="LOP" if f == 11 else "NORM", resync=f < 11)
-    builder.expect(11, 16, cur=54)
+
+    # The offset moves by one per frame. Every resync skips the bytes between the pointer and the new J1, 12
+    # per unit of offset, so steps of 7 would empty the store at the seventh resync, ahead of the LOP.
+    for i, f in enumerate(range(4, 14)):
+        builder.ndf_jump(4, f, 12 + i)
+        if f < 11:
+            builder.expect(f, 16, event="ndf", state="NORM", cur=12 + i, resync=True)
+        else:
+            builder.expect(f, 16, event="ndf", state="LOP", cur=18, resync=False)
     return builder
 
 

@@ -169,11 +169,17 @@ class Context:
                 self.enter(LOP)
             return False, False, 0
 
-        # consecutive NDF-enabled pointers in NORM, the eighth of which is LOP
+        # consecutive NDF-enabled pointers, the eighth of which is LOP
         if event == "ndf":
-            count = self.ndf_cnt + 1 if state == NORM else 1
+            count = self.ndf_cnt + 1
             if count == 8:
                 self.enter(LOP)
+                return False, False, 0
+
+            # LOP is left only by three equal new pointers or three AIS indications
+            if state == LOP:
+                self.clear_counters()
+                self.ndf_cnt = count
                 return False, False, 0
             self.cur = value
             self.enter(NORM)

@@ -32,6 +32,15 @@ def test_acceptance():
     feed(context, [pointer_word(100)])
     check(context.state == NORM and context.cur == 100, "third equal pointer enters NORM")
 
+    # an NDF-enabled pointer does not end LOP, and it restarts the count of new pointers
+    context = Context(True)
+    _, changed, resync, _ = context.receive(pointer_word(100, ndf=NDF_ENABLED))
+    check(context.state == LOP and not changed and not resync, "NDF after reset keeps LOP")
+    feed(context, [pointer_word(100)] * 2 + [pointer_word(100, ndf=NDF_ENABLED)] + [pointer_word(100)] * 2)
+    check(context.state == LOP, "NDF between new pointers keeps LOP")
+    feed(context, [pointer_word(100)])
+    check(context.state == NORM and context.cur == 100, "third new pointer after the NDF enters NORM")
+
 
 def test_justification():
     context = locked(100)
@@ -100,6 +109,9 @@ def test_new_pointer():
     check(context.state == NORM and context.cur == 156, "a normal pointer restarts the NDF count")
     _, changed, resync, _ = context.receive(pointer_word(300, ndf=NDF_ENABLED))
     check(context.state == LOP and not changed and not resync, "the 8th NDF-enabled pointer in a row gives LOP")
+    events = feed(context, [pointer_word(310 + i, ndf=NDF_ENABLED) for i in range(9)])
+    check(events == ["ndf"] * 9 and context.state == LOP and context.cur == 156,
+          "NDF-enabled pointers after the 8th keep LOP and cur")
 
 
 def test_loss_of_pointer():
@@ -110,6 +122,8 @@ def test_loss_of_pointer():
     check(context.state == NORM, "7 more keep NORM")
     feed(context, [pointer_word(1000)])
     check(context.state == LOP, "the 8th consecutive invalid pointer gives LOP")
+    _, changed, resync, _ = context.receive(pointer_word(500, ndf=NDF_ENABLED))
+    check(context.state == LOP and context.cur == 300 and not changed and not resync, "NDF keeps LOP")
     feed(context, [pointer_word(300)] * 3)
     check(context.state == NORM and context.cur == 300, "3 valid pointers leave LOP")
 

@@ -242,7 +242,9 @@ module pim_ptr #(
         ais_counts = event_ais && old_state != AIS;
         ais_full = ais_counts && old_ais == 2'd2;
         ndf_full = event_ndf && old_ndf == 3'd7;
-        accept = (event_ndf && !ndf_full) || match_full;
+        // an NDF-enabled pointer is taken in NORM and AIS only; LOP is left by three equal new pointers
+        // or three AIS indications (ITU-T G.783, Annex C; ITU-T G.707, clause 8.1.4)
+        accept = (event_ndf && !ndf_full && old_state != LOP) || match_full;
 
         if (accept) begin
           next_state[l] = NORM;

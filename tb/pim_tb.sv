@@ -432,7 +432,6 @@ module pim_tb;
   // raw streams carry the pointer bytes of raw_pointer and a filler in every other byte, in frames of
   // raw_short_words words but for frame raw_full_frame
   bit raw_mode = 1'b0;
-  bit raw_random = 1'b0;
   logic [7:0] raw_filler = 8'h00;
   logic [15:0] raw_pointer [32];
   int raw_full_frame = -1;
@@ -450,8 +449,7 @@ module pim_tb;
       else if (stream_row[s] == 3 && c >= 48 && c < 64)
         word[31 - 8 * j -: 8] = pointer[7:0];
       else
-        word[31 - 8 * j -: 8] = raw_random ? prbs_byte(32'(stream_frame_index[s]), 32'(16 * s + stream_row[s]), 32'(c))
-                                           : raw_filler;
+        word[31 - 8 * j -: 8] = raw_filler;
     end
     return word;
   endfunction
@@ -2447,16 +2445,19 @@ module pim_tb;
       fail($sformatf("LOP %08h %s, expected %08h", lop, moment, value));
   endtask
 
-  // an sdh reset released within a frame, and one released a few cycles after a pulse that came during it
+  // an sdh reset released within a frame, and one released a few cycles after a pulse that came during it.
+  // every byte but H1 and H2 is 0x68, so H1 and H2 looked for at the wrong words read as 0x6868, a pointer
+  // to 104 with normal NDF, and a pointer read before the first pulse after the reset brings NORM one frame
+  // early; nothing else that is read once can take a context out of LOP
   task automatic sdh_reset_framing();
     int pointer_value;
     logic [31:0] lop;
     alarm_checks = 1'b0;
     change_map(16'h0000);
-    pointer_value = 200;
+    pointer_value = 104;
     for (int g = 0; g < 32; g++)
       raw_pointer[g] = raw_pointer_word(g, pointer_value);
-    raw_random = 1'b1;
+    raw_filler = 8'h68;
     raw_full_frame = 3;
     @(negedge sdh_clk);
     for (int s = 0; s < 2; s++) begin
@@ -2496,16 +2497,11 @@ module pim_tb;
     raw_lop_at(7, 32'h000E_000E, "after three pointers that followed the sdh reset");
     raw_lop_at(8, 32'h0, "after four pointers that followed the sdh reset");
 
-    // no valid pointer on the line and 0x90 in every other byte, which reads as an NDF-enabled pointer
-    // wherever H1 and H2 are looked for at the wrong words
-    raw_random = 1'b0;
-    raw_filler = 8'h90;
-    for (int g = 0; g < 32; g++)
-      raw_pointer[g] = 16'h0F90;
+    // the pointer of the frame in which the reset ends is not read, so LOP ends with the pointer of frame f + 4
     for (int trial = 0; trial < 2; trial++) begin
       int f;
       int delay;
-      f = 9 + 3 * trial;
+      f = 9 + 6 * trial;
       delay = trial == 0 ? 8 : 20;
       wait_stream(f, 1, 0);
       sdh_rst_n = 1'b0;
@@ -2516,6 +2512,9 @@ module pim_tb;
       raw_lop_at(f + 2, 32'hFFFF_FFFF, $sformatf("after an sdh reset that ended %0d cycles after a pulse", delay));
       raw_lop_at(f + 3, 32'hFFFF_FFFF, $sformatf("one frame after an sdh reset that ended %0d cycles after a pulse",
                                                    delay));
+      raw_lop_at(f + 4, 32'hFFFF_FFFF, $sformatf("two frames after an sdh reset that ended %0d cycles after a pulse",
+                                                   delay));
+      raw_lop_at(f + 5, 32'h0, $sformatf("three frames after an sdh reset that ended %0d cycles after a pulse", delay));
     end
     stream_on[0] = 1'b0;
     stream_on[1] = 1'b0;
@@ -2526,7 +2525,7 @@ module pim_tb;
     wait_all_active(2000);
     overflow_between_requests(1650);
 
-    // the eighth NDF on tributary 4 is in frame 11, and LOP stops its writing, so its store runs empty
+    // the eighth NDF on tributary 4 is in frame 14, and LOP stops its writing, so its store runs empty
     wait_stream(frames_to_run - 1, ALARM_ROW + 1, 0);
     if (faults[4] != 1 || !underflow_seen[4])
       fail($sformatf("trib 4 did not run empty after the LOP of its pointer:%s", trib_summary()));
@@ -2572,7 +2571,7 @@ module pim_tb;
 
     frame_limit = frames_to_run + 1;
     if (test_name == "repairs")
-      frame_limit += 6;
+      frame_limit += 8;
     fork
       begin
         #(frame_limit * 125_000.0);
