@@ -255,6 +255,7 @@ In both, the earliest registers are the 144 pass-through exit registers (``egr_o
 closing fix brought them to -0.077 ns. The repair rounds started at -1.32 ns and -0.36 ns, and the
 run was stopped in the second round to land this record, so release-11 has no sign-off or own-check
 result on its final block.
+
 Function checks of the repaired RTL
 -----------------------------------
 

@@ -125,13 +125,16 @@ Open:
   `check_passed`). Release-6 missed by 0.007 ns on the write-pointer decode, with the synchronizers
   placed in the west strip about 1,470 um from it. Placing the synchronizers at the east end would
   shorten these paths at their cause. That is not done.
-- Sign-off's mutant check lists two survivors: 92 is equivalent, and 6 needs 8,192 negative
-  justifications of one tributary, out of the bench's reach (tests/README.rst, section Surviving
-  mutants).
+- Sign-off's mutant check lists two survivors at 6fc6d03: 22 is equivalent, and 6 needs 8,192
+  negative justifications of one tributary, out of the bench's reach (tests/README.rst, section
+  Surviving mutants).
 - Weaknesses found and not mended: the disturbed-cell check does not count a pin swap as a disturbed
   cell; the bench's catch of two control mutants depends on scenario offsets (runs/bench_time.rst);
   the bench checks the snapshot through an sdh reset at one reset time, 42.2 ns after the
-  acknowledge, and eight NDF-enabled pointers only from NORM (tests/README.rst); the reference model
+  acknowledge, and a run of eight NDF-enabled pointers only from NORM, never from AIS
+  (tests/README.rst); the bench's data check does not notice when a tributary's pause outlasts its
+  history of 131,072 bytes (about 13.9 frames of a VC-4-4c), so a scenario keeps such pauses shorter
+  and the bench would report a false data error beyond them; the reference model
   has no sdh reset, so the wait for a frame pulse after it is checked by the bench alone; the
   handed-off SDC sources the `signoff` command's helper for `at_mean_arrival`; the LEF abstract
   carries no antenna figures, so the top must place diodes at the block's pins (integration notes,
