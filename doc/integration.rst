@@ -23,7 +23,7 @@ the exit of ``egr_out``, and the top level uses the one that matches its floorpl
      - 
      - identical and frozen: outline, clock tree, macros, power grid, all other pins
 
-Figures come from the blocks of both revisions built in run release-9b, and from their views, built with
+Figures come from the blocks of both revisions built in run release-12, and from their views, built with
 sign-off's parasitics of the same databases. Figures marked signoff-4
 come from an earlier routed block with the same outline, pins and grid, and are kept where they show how
 a setting of the view build moves the views.
@@ -56,7 +56,7 @@ the west and east edges and the westernmost pin on the north and south edges.
      - 212
      - 68
 
-.. list-table:: North edge, Metal2, pitch 1.44 um within a group (release-9b)
+.. list-table:: North edge, Metal2, pitch 1.44 um within a group (release-12)
    :header-rows: 1
 
    * - Group
@@ -79,7 +79,7 @@ The APB group is ordered ``apb_paddr``, ``apb_penable``, ``apb_pprot``, ``apb_pr
 ``apb_psel``, ``apb_pslverr``, ``apb_pstrb``, ``apb_pwdata``, ``apb_pwrite``. ``sdh_clk`` enters above the
 west strip and ``core_clk`` above the east strip.
 
-.. list-table:: East edge, Metal3 (release-9b)
+.. list-table:: East edge, Metal3 (release-12)
    :header-rows: 1
 
    * - Group
@@ -93,7 +93,7 @@ west strip and ``core_clk`` above the east strip.
    * - ``odtu_req_start``, ``odtu_req_trib[2:0]``, ``odtu_req_valid``, ``odtu_ready``
      - 6
      - 686.28 to 692.16
-     - 1.26
+     - 1.26, and 0.84 from ``odtu_req_trib[0]`` to ``odtu_req_trib[1]``
    * - ``odtu_jc_data[47:0]``, ``odtu_jc_trib[2:0]``, ``odtu_jc_valid``
      - 52
      - 693.42 to 757.68
@@ -103,7 +103,7 @@ west strip and ``core_clk`` above the east strip.
      - 758.94 to 924.00
      - 1.26
 
-.. list-table:: West edge, Metal3 (release-9b)
+.. list-table:: West edge, Metal3 (release-12)
    :header-rows: 1
 
    * - Group
@@ -125,7 +125,7 @@ west strip and ``core_clk`` above the east strip.
 
 In the ECO revision the 144 ``egr_out`` pins leave the west edge for the west half of the south edge.
 They stand on Metal2 at a pitch of 0.96 um, from x = 14.88 um (bit 0) to 152.16 um (bit 143), in run
-release-9b. No other pin moves, and the second pass-through stage stays in place,
+release-12. No other pin moves, and the second pass-through stage stays in place,
 so the top reroutes only that bus. The order and positions are those of the ECO's pin order file.
 
 Pin order files
@@ -196,8 +196,9 @@ Every ODTU and pass-through port is registered at the pin, and each of those reg
 adds exactly two core_clk cycles between ``egr_in`` and ``egr_out``.
 
 The write path of the elastic store uses half an sdh_clk period. The constraints assume a 50% duty
-cycle, and the path keeps more than 3 ns of margin for any duty cycle between 45% and 55%, which the top
-must provide.
+cycle. In run release-12 the write path keeps 3.43 ns of margin at the slow corner, and the half-period
+path into its falling-edge launch registers keeps 0.98 ns. For any duty cycle between 45% and 55%, which
+the top must provide, that leaves at least 2.78 and 0.34 ns.
 
 Clock insertion delay
 ---------------------
@@ -207,7 +208,7 @@ The top's tree must therefore reach each clock pin of the block earlier than its
 block's mean insertion delay. The specification limits core_clk to 3.0 ns of insertion delay and 0.6 ns
 of register skew at every corner.
 
-.. list-table:: core_clk arrival at the registers (run release-9b)
+.. list-table:: core_clk arrival at the registers (run release-12)
    :header-rows: 1
 
    * - Corner
@@ -218,35 +219,35 @@ of register skew at every corner.
      - Port registers from the mean (ns)
    * - Slow (1.08 V, 125 C)
      - base
-     - 2.373
-     - 2.707
-     - 0.446
-     - +0.079 worst
+     - 2.349
+     - 2.524
+     - 0.284
+     - +0.075 worst
    * - Slow (1.08 V, 125 C)
      - ECO
-     - 2.373
-     - 2.707
-     - 0.446
-     - +0.079 worst
+     - 2.349
+     - 2.524
+     - 0.284
+     - +0.075 worst
    * - Fast (1.32 V, -40 C)
      - base
-     - 1.076
-     - 1.287
-     - 0.298
-     - -0.041 worst
+     - 1.077
+     - 1.208
+     - 0.221
+     - +0.068 worst
    * - Fast (1.32 V, -40 C)
      - ECO
-     - 1.076
-     - 1.287
-     - 0.298
-     - -0.041 worst
+     - 1.077
+     - 1.208
+     - 0.221
+     - +0.068 worst
 
 These are the project's skew script's figures over 3,617 core_clk registers, with 5% OCV on the late
 arrival and the flow's extracted parasitics. The ECO revision keeps the tree, and its figures equal the
 base's within 1 ps. The Liberty views carry the insertion delay of all three clocks as clock tree path
 arcs, without OCV, so a tool that reads them allows for it directly.
 
-.. list-table:: Clock tree path arcs of the base revision's Liberty views, rising edge, run release-9b (ns, min to max)
+.. list-table:: Clock tree path arcs of the base revision's Liberty views, rising edge, run release-12 (ns, min to max)
    :header-rows: 1
 
    * - Clock
@@ -254,35 +255,35 @@ arcs, without OCV, so a tool that reads them allows for it directly.
      - Typical
      - Fast
    * - core_clk
-     - 1.956 to 2.625
-     - 1.244 to 1.686
-     - 0.837 to 1.154
+     - 1.949 to 2.415
+     - 1.231 to 1.560
+     - 0.837 to 1.087
    * - sdh_clk
-     - 2.153 to 2.696
-     - 1.349 to 1.711
-     - 0.891 to 1.170
+     - 1.717 to 2.176
+     - 1.117 to 1.395
+     - 0.754 to 0.963
    * - pclk
-     - 1.812 to 2.108
-     - 1.144 to 1.309
-     - 0.753 to 0.896
+     - 1.287 to 1.751
+     - 0.839 to 1.110
+     - 0.586 to 0.759
 
 sdh_clk has a second pair of arcs for its falling-edge registers, which take the clock through a local
-inverter at each channel (2.300 to 2.671 ns at the slow corner). The ECO revision's views carry the same
-arcs. The arcs hold no OCV, so the latest arc lies below the skew script's latest arrival.
+inverter at each channel (1.951 to 2.192 ns at the slow corner). The ECO revision's views carry the same
+arcs within 1 ps. The arcs hold no OCV, so the latest arc lies below the skew script's latest arrival.
 
 Power
 =====
 
 The block's supply pins are its TopMetal1 stripes, vertical and 2.2 um wide, at a pitch of 75.6 um for
-each net: 34 VSS stripes from x = 22.58 um and 33 VDD stripes between them (run release-9b). TopMetal2 is
+each net: 34 VSS stripes from x = 22.58 um and 33 VDD stripes between them (run release-12). TopMetal2 is
 free over the whole block and belongs to the top, which joins its grid to the stripes with TopVia2. The
 abstract blocks Metal1 to TopMetal1 over the whole outline, so the top routes nothing over the block
 below TopMetal2.
 
 Static IR drop inside the block is at most 3% on each rail, measured from the block's own TopMetal1
 pins. That 3% is the block's own share. The drop in the top level's grid up to those pins adds to it, and
-the top budgets its own share separately. Sign-off read 0.209% on VDD and 0.174% on VSS in run
-release-9b, in both revisions.
+the top budgets its own share separately. Sign-off read 0.190% on VDD and 0.201% on VSS in run
+release-12, in both revisions.
 
 Resets and test mode
 ====================
@@ -327,7 +328,7 @@ The block has 8 scan chains from ``scan_in[k]`` to ``scan_out[k]``, shifted at 2
 Every flop is on a chain. A chain crosses from one clock domain to another only through a lockup latch,
 and falling-edge flops lead their chain.
 
-.. list-table:: Chains of the base block of run release-9b, from the scan shift simulation
+.. list-table:: Chains of the base block of run release-12, from the scan shift simulation
    :header-rows: 1
 
    * - Chain
@@ -421,10 +422,10 @@ SRAM libraries loaded, because with several corners loaded the fast view takes t
 clock-to-output. The views are written from the functional constraints without ``set_driving_cell`` and
 ``set_load``, because the model would otherwise count the clock port's driver into every arc. They hold
 no OCV derate and no input drive or output load of their own, so the top applies its own. Each view has
-913 arcs in run release-9b. The clock-to-output arcs include the insertion delay, and the corners differ
+913 arcs in run release-12. The clock-to-output arcs include the insertion delay, and the corners differ
 as expected.
 
-.. list-table:: Clock-to-output at 1 fF, rising output, run release-9b (ns)
+.. list-table:: Clock-to-output at 1 fF, rising output, run release-12 (ns)
    :header-rows: 1
 
    * - Output
@@ -434,29 +435,29 @@ as expected.
      - Fast
    * - ``odtu_rsp_data[0]``
      - core_clk
-     - 2.720
-     - 1.720
-     - 1.164
+     - 2.631
+     - 1.666
+     - 1.130
    * - ``odtu_ready``
      - core_clk
-     - 4.283
-     - 2.675
-     - 1.781
+     - 4.211
+     - 2.620
+     - 1.741
    * - ``egr_out[0]``, base
      - core_clk
-     - 3.058
-     - 1.920
-     - 1.302
+     - 3.105
+     - 1.938
+     - 1.305
    * - ``egr_out[0]``, ECO
      - core_clk
-     - 3.073
-     - 1.929
-     - 1.307
+     - 3.117
+     - 1.945
+     - 1.308
    * - ``apb_prdata[0]``
      - pclk
-     - 2.519
-     - 1.580
-     - 1.070
+     - 2.147
+     - 1.336
+     - 0.892
 
 ``test_mode`` and ``scan_en`` carry no arcs, because the functional mode holds them at 0, and neither do
 the unread inputs ``apb_paddr[1:0]`` and ``apb_pprot`` or the nine bits of ``odtu_jc_data`` that are

@@ -8,10 +8,10 @@ propagated clocks and extracted parasitics; the DRC of signoff-1 and repair-1 ha
 Hold is the fast-corner figure with ideal clocks before the clock tree, and sign-off's after
 routing. Overflow is from a trial global route of that placement, or from the flow's global
 route. ``runs/place.png`` is the placement picture of place-6, written by ``flow/pim/image.py``
-(``make place-image``), and ``runs/final.png`` the base block of release-9b, drawn from its database by
+(``make place-image``), and ``runs/final.png`` the base block of release-12, drawn from its database by
 ``flow/pim/layout_dump.tcl`` and ``flow/pim/layout_image.py`` (``make layout-image``); both are
 900 x 600 pixels.
-``runs/signoff.csv`` is written by ``signoff run --record``, here by run release-9b on both revisions.
+``runs/signoff.csv`` is written by ``signoff run --record``, here by run release-12 on both revisions.
 Run bench-time (``runs/bench_time.rst``) measured the bench's eleven runs against their 40 s budget
 and is not a flow run, so it has no row below. Neither have runs repeat-1 to repeat-4
 (``runs/repeat.rst``), which compared global placements byte for byte.
@@ -510,6 +510,46 @@ and is not a flow run, so it has no row below. Neither have runs repeat-1 to rep
      - 52.2% / 
      - 
      - release_7
+   * - release-12, base
+     - 6fc6d03
+     - ``make signoff`` of 6fc6d03 in a clean clone, sign-off (extracted): SIGNOFF PASS, ``--release`` PASS; every own check passes (slow insertion 2.524 ns, skew 0.284 ns)
+     - +0.239 / 0
+     - met, met
+     - +0.026
+     - 0
+     - 52.2% / 
+     - 30,877 logic
+     - release_7
+   * - release-12, ECO
+     - 6fc6d03
+     - ECO revision on release-12's base block, sign-off (extracted): SIGNOFF PASS, ``--release`` PASS; every own check passes (6 of 46,487 cells disturbed)
+     - +0.239 / 0
+     - met, met
+     - +0.055
+     - 
+     - 52.2% / 
+     - 30,877 logic
+     - release_7
+   * - drc-extra-3
+     - 6fc6d03
+     - sign-off's drc with the kit's extra rules on release-12's repaired base GDS: 862 rules, no marker
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_extra
+   * - drc-extra-4
+     - 6fc6d03
+     - the same on release-12's ECO GDS: not finished, no result
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - drc_extra
 
 Place-2 was a global placement only, used to develop the pin and channel checks, and decided
 nothing. Placed cell counts include scan flops, clock gates, fill-free repair buffers and ties.

@@ -1,5 +1,5 @@
-Run drc-extra-1: the kit's extra DRC rules on the final base block
-===================================================================
+Runs drc-extra-1 to drc-extra-4: the kit's extra DRC rules
+==========================================================
 
 The regular sign-off runs leave the kit's extra DRC rules out (``decks.extra_rules = false`` in
 ``signoff/pim.toml``), as sign-off's release does for a block of over 10,000 cells, because they
@@ -45,3 +45,21 @@ cores, with ``-D variant=repaired --only drc``. It was stopped after 55 minutes,
 work, with two of the nine marker databases unwritten (extra rules, parts 0 and 4). The seven that
 were written (front end, back end, wells, and extra parts 1, 2, 3 and 5) hold no marker. The stopped
 run is no result for the extra rules, and their parts 0 and 4 have not run on any block since fix-2.
+
+Run drc-extra-3 checked the extra rules on the released base block, that of run release-12
+(runs/release_7.rst), with a scratch copy of ``signoff/pim.toml`` that differs only in
+``extra_rules = true``, in a clean clone of 6fc6d03 that reads release-12's build folder::
+
+    signoff run pim_extra.toml -D variant=repaired --only drc --out build/signoff_extra
+
+It ran on three pinned cores beside the release run and took 2,961 s::
+
+    PASS  drc          3 of 3 items passed, 2961 s
+            note: black boxes, not checked inside: RM_IHPSG13_2P_256x32_c2_bm_bist (the kit's)
+            note: density was not checked
+
+The deck item reads ``ran 862 KLayout rules``, all nine marker databases (front end, back end, wells
+and the six parts of the extra rules) hold no item, and the GDS matched the database. Run drc-extra-4
+started the same check on the ECO revision of release-12, with a scratch copy of
+``signoff/pim_eco.toml``, and had not finished when this record was written, so the extra rules have
+no result on the ECO block.

@@ -1,4 +1,4 @@
-Runs layout-19 and release-7 to release-11: the repaired RTL laid out and signed off
+Runs layout-19 and release-7 to release-12: the repaired RTL laid out and signed off
 =====================================================================================
 
 The RTL repairs of the JC coding, the framing after an sdh reset, the LOP on eight NDF-enabled
@@ -255,6 +255,85 @@ In both, the earliest registers are the 144 pass-through exit registers (``egr_o
 closing fix brought them to -0.077 ns. The repair rounds started at -1.32 ns and -0.36 ns, and the
 run was stopped in the second round to land this record, so release-11 has no sign-off or own-check
 result on its final block.
+
+Release-12
+----------
+
+``make signoff`` of 6fc6d03 in a clean clone, pinned to cores 0 to 7 on a new machine of the same
+kind. 6fc6d03 carries the RTL repair of the pointer interpreter (an NDF-enabled pointer no longer
+takes a context out of LOP) and the scripts of 9c7112b. The run reached GDS after 27 min, ended the
+repair rounds after 57 min and the closing fix after 79 min, and ended after 121 min with exit status
+0. The first repair round started at -1.09 ns. The closing fix resized two drivers over their slew
+limit and five leaf buffers::
+
+    fix: clock pins over 140 ps behind gated8_leaf1_buf, from sg13g2_buf_8 to sg13g2_buf_16
+    fix: clock pins over 140 ps behind gated1_leaf1_buf, from sg13g2_buf_8 to sg13g2_buf_16
+    fix: clock pins over 140 ps behind gated2_leaf1_buf, from sg13g2_buf_8 to sg13g2_buf_16
+    fix: clock pins over 140 ps behind gated5_leaf1_buf, from sg13g2_buf_8 to sg13g2_buf_16
+    fix: clock pins over 140 ps behind gated4_leaf3_buf, from sg13g2_buf_8 to sg13g2_buf_16
+
+Both revisions passed sign-off, and ``signoff run --release`` then passed on each, on cores 8 to 11
+(24 and 23 min)::
+
+    figures: ... power_mw=49.641 period_ns=7.348 setup_slack_ns=0.23915 hold_slack_ns=0.026478 ...
+    SIGNOFF PASS pim: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    figures: ... power_mw=49.717 period_ns=7.348 setup_slack_ns=0.23915 hold_slack_ns=0.055172 ...
+    SIGNOFF PASS pim_eco: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+    SIGNOFF PASS pim: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS pim_eco: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+Every own check passed on both revisions. The skew script on the repaired block, with the flow's
+parasitics::
+
+    PASS slow insertion: max 2.524 ns, mean 2.349 ns over 3617 registers (limit 3.0)
+    PASS slow skew: 0.284 ns, from 2.239 to 2.524 (limit 0.6)
+    PASS slow ports: 475 registers (144 on egr_out), worst +0.075 ns from the mean, 0 outside 0.30
+    PASS fast insertion: max 1.208 ns, mean 1.077 ns over 3617 registers (limit 3.0)
+    PASS fast skew: 0.221 ns, from 0.987 to 1.208 (limit 0.6)
+    PASS fast ports: 475 registers (144 on egr_out), worst +0.068 ns from the mean, 0 outside 0.30
+
+Every capture group lies 0.143 to 0.176 ns (slow) and 0.061 to 0.085 ns (fast) after its ``B_CLK``.
+The scan shift passed on 8 chains of 885 or 886 flops (950 bits each, none wrong or unknown), the
+floorplan and scan check passed (start utilization 52.2%, aspect 1.597), and so did the model
+self-test and the four-state reset simulation. On the ECO revision 6 of 46,487 standard cells are
+disturbed, with no new, moved or resized flop, and its skew, scan shift and floorplan checks pass.
+The views of both revisions were built from sign-off's parasitics and passed their check (913 arcs
+in each Liberty view). Static IR drop is 0.190% on VDD and 0.201% on VSS, and sign-off counts 30,877
+logic cells.
+
+The clock figures at each step, from the skew script with the flow's parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Block
+     - Slow insertion (ns)
+     - Slow skew (ns)
+     - Earliest registers
+   * - routed base before repair
+     - 2.532
+     - 0.662
+     - ``egr_out``, -0.446 ns from the mean
+   * - second repair round
+     - 2.534
+     - 0.288
+     - ``u_gmp.funnel_select``
+   * - repaired (closing fix)
+     - 2.524
+     - 0.284
+     - within 0.075 ns of the mean at the ports
+
+The head buffers at the gates (9c7112b) kept the latest registers at 2.53 ns, against 3.134 ns in
+release-10, and the repair rounds' delay cells on the early roots brought the pass-through exit
+registers up from -0.45 ns, as in release-10. Hold is +0.026 ns on the base, as in release-10,
+because the closing fix does not repair hold.
+
+Before the release run, trial-12 ran ``make finish`` of the same RTL and scripts in another clean
+clone on this machine, to read the clock tree early. Its global placement differed from release-12's
+(the environment of its make differed), and the skew script on its routed base gave 2.578 ns and
+0.696 ns, with the pass-through exit registers at -0.406 ns and the earliest other registers at
+2.107 ns. It then ran the repair rounds and was stopped in the closing fix's second pass when the
+release run started, so it has no final block and no sign-off result.
 
 Function checks of the repaired RTL
 -----------------------------------
