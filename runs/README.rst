@@ -542,7 +542,7 @@ and is not a flow run, so it has no row below. Neither have runs repeat-1 to rep
      - drc_extra
    * - drc-extra-4
      - 6fc6d03
-     - the same on release-12's ECO GDS: not finished, no result
+     - the same on release-12's ECO GDS: 862 rules, no marker
      - 
      - 
      - 

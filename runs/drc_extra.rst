@@ -60,6 +60,11 @@ It ran on three pinned cores beside the release run and took 2,961 s::
 
 The deck item reads ``ran 862 KLayout rules``, all nine marker databases (front end, back end, wells
 and the six parts of the extra rules) hold no item, and the GDS matched the database. Run drc-extra-4
-started the same check on the ECO revision of release-12, with a scratch copy of
-``signoff/pim_eco.toml``, and had not finished when this record was written, so the extra rules have
-no result on the ECO block.
+ran the same check on the ECO revision of release-12, with a scratch copy of ``signoff/pim_eco.toml``
+that differs only in ``extra_rules = true``, on the same three cores after the release run::
+
+    signoff run pim_eco_extra.toml --only drc --out build/signoff_extra_eco
+    PASS  drc          3 of 3 items passed, 2908 s
+
+It ran the same 862 rules, all nine marker databases hold no item, and the GDS matched the database.
+The density rules and the inside of the SRAM macros are not checked on either block.

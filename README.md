@@ -39,6 +39,7 @@ views of both. `signoff run --release` then passed on both revisions. "Sign-off"
 | Port registers from the mean arrival | within 0.3 ns | +0.075 / +0.068 ns (skew script) | +0.075 / +0.068 ns (skew script) |
 | Capture clock after B_CLK | 0 to 0.3 ns | 0.143 to 0.176 ns slow, 0.061 to 0.085 ns fast (skew script) | 0.143 to 0.176 ns slow, 0.061 to 0.085 ns fast (skew script) |
 | DRC (main rules), LVS, antennas | clean | clean (sign-off) | clean (sign-off) |
+| DRC, the kit's extra rules | clean | clean, 862 rules (drc-extra-3) | clean, 862 rules (drc-extra-4) |
 | Static IR drop per rail | <= 3% | VDD 0.190%, VSS 0.201% (sign-off ir) | VDD 0.190%, VSS 0.201% (sign-off ir) |
 | Die area (goal) | 4,075,000 to 4,116,000 um2 | 4,115,876 um2 (sign-off goals) | frozen outline |
 | Size | about 31,000 cells (ceiling 62,000) | 30,877 logic cells (sign-off size) | 30,877 logic cells (sign-off size) |
@@ -88,7 +89,9 @@ revision's sign-off and own checks, the ECO revision's sign-off and own checks, 
 views of both revisions (GDS, netlists, LEF, Liberty at three corners each written in its own
 session, SPEF, SDC, pin order file), built with sign-off's parasitics and passing their own
 consistency check (913 arcs in each Liberty view), all in the one `make signoff` run release-12.
-CI (`.ci/run`) passed on a clean clone of 6fc6d03 with an empty HOME in 4 min 23 s, on seven pinned
+The kit's extra DRC rules, which sign-off's release leaves out above 10,000 cells, ran clean on both
+of release-12's blocks (862 rules, no marker, runs drc-extra-3 and drc-extra-4, runs/drc_extra.rst).
+CI (`.ci/run`) passed on a clean clone of f6a047d with an empty HOME in 4 min 33 s, on seven pinned
 cores.
 
 Open:
@@ -101,9 +104,8 @@ Open:
   addresses, and those still move with the size of the environment (runs/repeat.rst). It was shown
   byte for byte through global route, not through detailed routing. Every other rebuild is a new
   block that needs its own sign-off.
-- The kit's extra DRC rules ran clean on release-12's base block (862 rules, no marker, run
-  drc-extra-3, runs/drc_extra.rst). Their run on the ECO block, drc-extra-4, has no result yet.
-  Sign-off's release leaves them out above 10,000 cells, and the density rules are not checked.
+- The density rules of the kit's DRC deck are not checked, and sign-off treats the SRAM macros as
+  black boxes.
 - The worst core_clk path of release-12 (+0.239 ns) runs from the read control's map register to
   tributary 5's read pointer. In release-9b the longest paths ran from the synchronized write
   pointers into the fill and check logic of the read control (+0.284 ns), and release-6 missed by
@@ -161,7 +163,7 @@ with its SRAMs under `$PDK_ROOT`. Nothing else is installed.
 which runs `make ci`: the model's self-test, `signoff run signoff/pim.toml --only
 lock,design,bench,mutants,coverage`, the four-state reset simulation, and the flow through global
 placement with its checks, `signoff run --early` on the placed database and the floorplan
-check. It took 4 min 23 s on a clean clone of 6fc6d03 with an empty HOME, on seven pinned cores.
+check. It took 4 min 33 s on a clean clone of f6a047d with an empty HOME, on seven pinned cores.
 
 Other targets: `make synth`, `make floorplan`, `make place` (through detailed placement, with
 the timing report and picture), `make route-trial` (a trial global route of the placement),
